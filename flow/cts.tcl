@@ -86,7 +86,12 @@ detailed_placement
 # Build the trees
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Route clock wires on the upper layers at double width and spacing
+# Route the tree's trunk on the upper layers at double width and spacing
+# The rule goes on the nets between the root and the last buffers or clock
+# gates. The leaf nets, which reach the registers' and SRAMs' clock pins on M1
+# and M4, keep the default rule: with all 2,271 clock nets on the rule, run
+# B2's detailed routing needed 30 GB and left 28,628 violations at 70% of its
+# first iteration after two hours.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -98,13 +103,26 @@ foreach layer {M4 M5 M6 M7} {
 create_ndr -name clock_2w2s -width $widths -spacing $spacings
 set clock_rule [$block findNonDefaultRule clock_2w2s]
 set ruled 0
+set leaves 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk} {
     $net setNonDefaultRule $clock_rule
     incr ruled
+  } else {
+    incr leaves
   }
 }
-puts "cts: $ruled clock nets on the clock_2w2s rule"
+puts "cts: $ruled trunk nets on the clock_2w2s rule, $leaves leaf nets on the default rule"
 
 # Legalize the tree
 detailed_placement

@@ -20,7 +20,8 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.2
 
 # Route globally and stop on overflow
-pin_access
+# Pin access is left to the detailed router, which computes it again anyway
+# (12 minutes in run B2).
 set congestion_report $report_dir/6_route_congestion.rpt
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
   write_db $build_dir/5_1_grt_failed.odb
@@ -92,9 +93,13 @@ if {$setup_slack_ps < $setup_floor_ps} {
 }
 
 # Route in detail
+# The layers come from set_routing_layers above. The router stops after
+# route_end_iteration passes, so that a run that does not converge still
+# leaves a database and a violation report for the first full pass; a report
+# is written every fifth pass to show where violations gather.
+set route_end_iteration 20
 set drc_report $report_dir/6_route_drc.rpt
-# The layers come from set_routing_layers above.
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations routing violations left"
 if {$violations} {
