@@ -83,6 +83,23 @@ foreach inst [$block getInsts] {
 puts "cts: $moved SRAM clock gates moved to their clock pins as $sram_gate"
 detailed_placement
 
+# Upsize the clock gates
+# Synthesis maps every clock gate to ICGx1. In run B3 the gated branches then
+# reached their registers 95 to 215 ps after the gate's clock pin (112
+# registers of a key slot: 216 ps), so the gates' enables lost that much
+# against registers on the free branches. With ICGx4, as the SRAMs' gates
+# have, setup at SS before repair went from -316.7 to -256.4 ps and hold at FF
+# from -78.8 to -57.8 ps on the same placement.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster $sram_gate]
+    incr upsized
+  }
+}
+puts "cts: $upsized clock gates upsized to $sram_gate"
+detailed_placement
+
 # Build the trees
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 

@@ -22,13 +22,15 @@ global_placement -routability_driven -density $place_density
 # Its loads are gathered instead into square bins, one buffer each at the
 # centre of its loads, and the bins into groups of four by four, one buffer
 # each at the centre of its bins; the port drives the group buffers.
-proc buffer_by_location {port_name bin_um leaf_cell group_bins group_cell} {
+proc buffer_by_location {port_net port_name bin_um leaf_cell group_bins group_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set port_net [[$block findBTerm $port_name] getNet]
   set bin [expr {round($bin_um * $dbu)}]
   set leaves [dict create]
   foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       set box [[$iterm getInst] getBBox]
@@ -82,7 +84,87 @@ proc buffer_by_location {port_name bin_um leaf_cell group_bins group_cell} {
   }
   puts "place: $port_name buffered by location, $count leaf buffers under $group_count group buffers"
 }
-buffer_by_location $scan_enable_port 20.0 BUFx4f_ASAP7_75t_L 4 BUFx12f_ASAP7_75t_L
+buffer_by_location [[$block findBTerm $scan_enable_port] getNet] $scan_enable_port 20.0 BUFx4f_ASAP7_75t_L 4 BUFx12f_ASAP7_75t_L
+
+# Buffer the reset copies by location
+# Synthesis keeps 18 local reset copies, one flop each (hub, 12 banks, 4 field
+# engines, protocol table), but ABC's fanout buffering strings each copy's
+# loads on a chain of BUFx2 cells with ten loads each. In runs B2 and B3 the
+# hub copy reached the key slots' clock-gate enables through nine of them
+# (690 ps at SS), the worst setup paths after the clock tree. Each copy's
+# loads are gathered through those buffers back onto the flop's output and
+# buffered by location as scan_en is, and so are the loads of each inverted
+# copy behind them; nets with 16 loads or fewer keep their buffers.
+proc gather_through_buffers {net} {
+  set loads {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $loads $buffers]
+}
+proc tree_by_location {net name} {
+  lassign [gather_through_buffers $net] loads buffers
+  set inverters {}
+  foreach iterm $loads {
+    if {[regexp {^INV} [[[$iterm getInst] getMaster] getName]]} {
+      lappend inverters [$iterm getInst]
+    }
+  }
+  if {[llength $loads] > 16} {
+    foreach iterm $loads {
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      if {[$out getBTerms] ne ""} {
+        error "synthesis buffer [$buffer getName] on $name drives a port"
+      }
+      odb::dbInst_destroy $buffer
+      if {[$out getITerms] eq ""} {
+        odb::dbNet_destroy $out
+      }
+    }
+    puts "place: $name drives [llength $loads] loads, [llength $buffers] synthesis buffers removed"
+    buffer_by_location $net $name 20.0 BUFx4f_ASAP7_75t_L 4 BUFx12f_ASAP7_75t_L
+  }
+  # The inverted copies that synthesis made get trees of their own.
+  set count 0
+  foreach inverter $inverters {
+    tree_by_location [[$inverter findITerm Y] getNet] ${name}_inv$count
+    incr count
+  }
+}
+set reset_copies 0
+foreach inst [$block getInsts] {
+  if {![regexp {(^|\.)(hub|bank|engine|proto)_rst_reg$} [$inst getName]]} {
+    continue
+  }
+  incr reset_copies
+  tree_by_location [[$inst findITerm QN] getNet] [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+}
+if {$reset_copies != 18} {
+  error "found $reset_copies reset copies, expected 18"
+}
 estimate_parasitics -placement
 puts "place: after global placement"
 report_worst_slack -max

@@ -95,9 +95,11 @@ if {$setup_slack_ps < $setup_floor_ps} {
 # Route in detail
 # The layers come from set_routing_layers above. The router stops after
 # route_end_iteration passes, so that a run that does not converge still
-# leaves a database and a violation report for the first full pass; a report
-# is written every fifth pass to show where violations gather.
-set route_end_iteration 20
+# leaves a database and a violation report. In run B3 the first pass took 83
+# minutes at 8 threads and left 48,248 violations (M2 end-of-line keep-outs
+# most of all), and the second went no faster, so this first full pass stops
+# after one.
+set route_end_iteration 1
 set drc_report $report_dir/6_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
