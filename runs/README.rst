@@ -109,3 +109,13 @@ beside this file give the cause and fix of each run that decided something.
      - not run
      - 15,094
      - :doc:`p7_reset_trees`
+   * - B3
+     - b984e92 on P5's placement
+     - detailed routing, first pass (second stopped)
+     - -342 (global routing)
+     - -669
+     - -76 (SS), -63 (FF)
+     - 0
+     - 48,248 after the first pass
+     - 
+     - :doc:`b3_trunk_rule_route`
