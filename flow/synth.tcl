@@ -46,6 +46,14 @@ hierarchy -check -top $design
 chformal -remove
 delete t:\$print
 
+# Map the register arrays as written
+# The memory passes of synth widen the words of a small array (the eight 4-bit
+# words of u_xbar_ret.bank_1 became two of 16 bits), so that its flops carry
+# word and bit numbers that name other bits of the RTL.
+yosys proc
+memory_collect
+memory_map
+
 # Map to the library
 # DFFHQx4 is barred, so flops map to DFFHQN, which the floorplan swaps for
 # its scan twin SDFH. No adder map is used and synth runs without its own
