@@ -103,22 +103,24 @@ detailed_placement
 # Build the trees
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Route the tree's trunk on the upper layers at double width and spacing
+# Route the tree's trunk on the upper layers at double spacing
 # The rule goes on the nets between the root and the last buffers or clock
 # gates. The leaf nets, which reach the registers' and SRAMs' clock pins on M1
 # and M4, keep the default rule: with all 2,271 clock nets on the rule, run
 # B2's detailed routing needed 30 GB and left 28,628 violations at 70% of its
-# first iteration after two hours.
+# first iteration after two hours. The wires keep the default width, because
+# M4 and M5 take rectangles only: at double width, the trunk's joints to its
+# vias gave 3,289 of the 10,049 violations left after run B4's routing.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M4 M5 M6 M7} {
   set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / $dbu}]
+  lappend widths $layer [expr {double([$tech_layer getWidth]) / $dbu}]
   lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_2w2s -width $widths -spacing $spacings
-set clock_rule [$block findNonDefaultRule clock_2w2s]
+create_ndr -name clock_1w2s -width $widths -spacing $spacings
+set clock_rule [$block findNonDefaultRule clock_1w2s]
 set ruled 0
 set leaves 0
 foreach net [$block getNets] {
@@ -139,7 +141,7 @@ foreach net [$block getNets] {
     incr leaves
   }
 }
-puts "cts: $ruled trunk nets on the clock_2w2s rule, $leaves leaf nets on the default rule"
+puts "cts: $ruled trunk nets on the clock_1w2s rule, $leaves leaf nets on the default rule"
 
 # Legalize the tree
 detailed_placement

@@ -93,12 +93,11 @@ if {$setup_slack_ps < $setup_floor_ps} {
 }
 
 # Route in detail
-# The layers come from set_routing_layers above. The router stops after
-# route_end_iteration passes, so that a run that does not converge still
-# leaves a database and a violation report. In run B3 the first pass took 83
-# minutes at 8 threads and left 48,248 violations (M2 end-of-line keep-outs
-# most of all), and the second went no faster, so this first full pass stops
-# after one.
+# The layers come from set_routing_layers above. The router stops after the
+# pass numbered route_end_iteration, so that a run that does not converge
+# still leaves a database and a violation report. Passes count from 0, so 1
+# gives two: in run B4 they took 44 and 64 minutes at 8 threads and left
+# 46,948 and then 10,049 violations.
 set route_end_iteration 1
 set drc_report $report_dir/6_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
