@@ -86,9 +86,9 @@ its rates in :doc:`scheduler`: 24 contexts, 12 key slots, a pool of 24
 candidates in 12 lanes of two, and four context write ports a stage. The
 model gives 0.483 keys a cycle (543 Mpps) for distinct random 12-probe keys,
 0.500 for web traffic and repeated keys, and 0.362 (408 Mpps) for the 36/3
-mix. The testbench's workload keys run at 563.2 Mpps, and its 36/3 mix at
-455.5 Mpps, short of the 562 Mpps that the requirements ask for while keys
-average 12 probes.
+mix. On the frozen RTL the testbench's workload keys run at 563.2 Mpps, and its
+36/3 mix at 438.6 Mpps, short of the 562 Mpps that the requirements ask for
+while keys average 12 probes.
 
 Memories
 --------

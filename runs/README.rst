@@ -119,3 +119,33 @@ beside this file give the cause and fix of each run that decided something.
      - 48,248 after the first pass
      - 
      - :doc:`b3_trunk_rule_route`
+   * - L1
+     - 6d5f8e4 and 26fbf5b (synthesis only)
+     - floorplan, ``signoff --only rtl``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13,196 (synthesis)
+     - :doc:`l1_rtl_check`
+   * - B4
+     - 4672786 (RTL freeze d2716a5)
+     - routed (two passes), filled, streamed, full sign-off
+     - -291 (routed, extracted)
+     - -502
+     - -47.5 (SS), -42.5 (FF)
+     - 0
+     - 10,049 (router)
+     - 15,162 (placed)
+     - :doc:`b4_reset_trees_route`
+   * - B5
+     - e8b1157 (RTL freeze d2716a5)
+     - global routing (detailed routing killed, out of memory)
+     - -342 (global routing)
+     - -626
+     - -53.4 (SS), -47.7 (FF)
+     - 0
+     - not run
+     - 15,079 (placed)
+     - :doc:`b5_clock_spacing_rule`

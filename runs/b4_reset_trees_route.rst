@@ -1,0 +1,170 @@
+B4: reset trees, larger clock gates, and the first routed and streamed database
+=============================================================================
+
+The flow of commit ``4672786`` on the frozen RTL, rebuilt from synthesis
+with ``make route``, ``make views`` and ``make signoff`` at 8 threads (4 for
+the sign-off targets). Against B3 it builds each reset copy's fanout by
+location after global placement, upsizes every ICGx1 clock gate to ICGx4
+before the tree, and stops the detailed router after its pass numbered 1.
+
+Placement and clock tree
+------------------------
+
+Each reset copy (``*_rst_reg``) with more than 16 loads is gathered through
+ABC's buffer chains, and through the inverter behind the hub copy, and then
+buffered by location:
+
+.. code-block:: text
+
+   place: hub_rst_reg drives 5196 loads, 577 synthesis buffers removed
+   place: hub_rst_reg buffered by location, 59 leaf buffers under 7 group buffers
+   place: hub_rst_reg_inv0 drives 1902 loads, 211 synthesis buffers removed
+   place: u_proto_proto_rst_reg drives 470 loads, 52 synthesis buffers removed
+   cells: 105100 standard cells, SLVT 15.5% (limit 32.0%)
+   area: cells 15162 um2, macros 28696 um2, utilization 46.0%
+   place: worst slack -155.8 ps, total negative slack -214567.3 ps
+   cts: 146 clock gates upsized to ICGx4_ASAP7_75t_R
+   cts: 619 trunk nets on the clock_2w2s rule, 1600 leaf nets on the default rule
+   cts: hold repair stopped at its buffer limit: RSZ-0060
+
+The reset trees gave placement 2.5 ps over P5 and took the hub reset off the
+worst paths. The larger clock gates closed the latency gap between gates and
+the registers that they feed (up to 216 ps for the 112-flop key-slot gate
+before), so setup after the tree improved by 59 ps over B3 and hold by 21 to
+28 ps. Hold repair still stopped at its cap (9,489 buffers for 18,090
+endpoints).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS / TNS
+     - SS hold WNS / TNS
+     - FF setup
+     - FF hold WNS / TNS
+   * - Clock tree, repaired (B3)
+     - -313.7 ps / -548 ns
+     - -78.6 ps / -38.0 ns
+     - +104.9 ps
+     - -66.2 ps / -53.6 ns
+   * - Clock tree, repaired (B4)
+     - -254.5 ps / -394 ns
+     - -50.3 ps / -19.8 ns
+     - +115.1 ps
+     - -44.9 ps / -27.4 ns
+   * - Global routing (B4)
+     - -281.4 ps / -490 ns
+     - -55.1 ps / -10.0 ns
+     - +173.2 ps
+     - -41.8 ps / -22.6 ns
+   * - Routed and extracted (B4, flow's report)
+     - -291.0 ps / -502 ns
+     - -47.5 ps / -11.1 ns
+     - +157.5 ps
+     - -42.5 ps / -24.4 ns
+
+Routing
+-------
+
+Global routing had no overflow (1,422,003 um). The router computed pin
+access in 3.7 minutes and then ran two passes, because its passes count from
+0 (the stage's comment said one):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 46948.
+   [INFO DRT-0267] cpu time = 05:32:30, elapsed time = 00:43:49, memory = 35953.09 (MB), peak = 39153.41 (MB)
+   [INFO DRT-0199]   Number of violations = 10049.
+   [INFO DRT-0267] cpu time = 08:14:56, elapsed time = 01:04:24, memory = 37563.36 (MB), peak = 41110.50 (MB)
+
+The violation report, binned by 20 um, shows the violations spread over
+every channel and densest in the hub (up to 455 in a bin), where cells fill
+55 to 66% of each bin with about 2.3 pins per um2. By class:
+
+.. code-block:: text
+
+   Rect Only M4        2,767   (2,764 on clock nets)
+   EolKeepOut M2       2,031
+   Metal Spacing M3      830   (771 against VDD or VSS via stacks)
+   Rect Only M5          537   (525 on clock nets)
+   Metal Spacing M4      513   (434 on clock nets)
+   Metal Spacing M1      451
+
+M4 and M5 take rectangles only, and the trunk's double-width wires make
+L and T shapes where they join their vias: 3,289 of the 10,049 violations
+are rectangles-only shapes on clock nets. Sign-off's DRC deck finds the same
+cause in its own terms (below).
+
+Fill, GDS and views
+-------------------
+
+``make views`` placed 1,601,404 filler cells, wrote ``6_final.odb``, DEF,
+netlist and GDS (the SRAMs stay empty cells), the abstract LEF, the SPEF, the
+SDC, and the SS and FF timing models, each corner in a session of its own.
+The routed picture is ``runs/route.png``.
+
+Project's own checks
+--------------------
+
+.. code-block:: text
+
+   check: all passed                        (floorplan and scan targets, 4_place.odb)
+   power: 35 VDD and 35 VSS bumps written   (matches signoff/pcl.power.toml)
+   scan: PASS, 16 chains                    (6_final.v, every chain flushed)
+   fourstate: 1_synth PASS, 6_final PASS
+
+Clock arrival at the sinks on extracted parasitics (``make clock-report``):
+
+.. code-block:: text
+
+   corner clock sinks       count      min     mean      max     skew
+   slow   clk   registers   16108    245.1    329.1    391.3    146.2
+   slow   clk   srams          24    284.9    317.9    369.0     84.1
+   slow   clk   sram-local     17    -32.4     13.6     31.6     64.0
+   slow   pclk  registers     104     60.6     61.3     62.1      1.5
+   fast   clk   registers   16108    143.9    195.0    231.2     87.3
+   fast   clk   srams          24    161.3    180.1    210.0     48.7
+   fast   clk   sram-local     17    -26.6      0.5     11.3     37.9
+
+Sign-off
+--------
+
+``make signoff`` ran the project's checks (all passed) and then
+``signoff run signoff/pcl.toml``. These lines had been printed when this
+record was written; ``rtl``, ``routing``, ``goals``, ``levels``, ``faults``
+and ``record`` had not reported yet:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 20 items passed, 4462 s
+           fail rule/M4.AUX.3: 883 of 'M4 may not bend' ...; stock blocks have none
+           fail rule/M4.W.3: 916 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+           note: the deck ran on 202 of the die's 1008 windows; --seed draws others
+   FAIL  electrical   6 of 13 items passed, 5840 s
+           fail slew/func/SS: 948 pins over; worst _159996_/Y 0.4788 ns (at most 0.32)
+           fail port_buffers: 176 ports meet logic with no buffer or pad between: apb_paddr[10], ...
+   FAIL  slack        35 of 42 items passed, 5845 s
+           fail setup/func/SS: -0.29099 ns (at least 0), u_sched.u_slots.g_merge[0].incoming[61]_reg/QN to u_sched.u_slots.g_slot[5].top_stored[82]_reg/D; 3365 of 35885 endpoints miss, by 501.8 ns in all
+           fail hold/func/SS: -0.050178 ns (at least 0), scan_in[9] to port_req_data[366]_reg/SI; 936 of 35880 endpoints miss, by 21.45 ns in all
+           fail hold/func/FF: -0.04249 ns (at least 0), u_sched.u_slots.g_slot[0].top_stored[78]_reg/QN to u_sched.u_slots.g_merge[2].old_top[78]_reg/SI; 2330 of 35880 endpoints miss
+   FAIL  lvs          6 of 7 items passed, 6015 s
+           fail shorts: 288 shorts: VDD to _000291_ ..., _026795_ to fe_field[49], ...
+   FAIL  clocks       15 of 16 items passed, 8769 s
+           fail port_skew/func/SS/clk: 0.045824 ns (at most 0.04445), g_fe[2].u_fe.field_4[16]_reg/CLK
+   FAIL  ir           1 of 2 items passed, 10165 s
+           fail drop/VSS: 4.5101 % (at most 3), 31.6 mV at g_bank[11].u_bank.u_sram.u_mem (263.53, 44.064)
+
+The shift mode's hold misses equal the func mode's at each corner, and its
+setup passes. lock, size, design, structure, bench, coverage, equiv,
+mutants, gatesim, crossings, placement, parasitics, corners, constrained,
+sdc, grid, power and macros passed. The DRC deck's M4 bends and even-multiple
+widths lie where the trunk's double-width wires meet their vias, the cause
+that the router's rectangles-only violations also show. The LVS shorts are
+the router's remaining shorts. Hold and slew were not repaired on the routed
+database, and no port buffers are inserted by the flow.
+
+What followed
+-------------
+
+Run B5 keeps the trunk's rule at default width with double spacing, and maps
+the register arrays as written in synthesis (``runs/l1_rtl_check.rst``).

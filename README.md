@@ -18,47 +18,72 @@ channels.
 ## State
 
 RTL freeze: commit `d2716a5`. The outline follows from its placed
-standard-cell area at 46% utilization: 270.81 x 352.08 um of core, 272.97 x
+standard-cell area (15,202 um2 in run P5) at 46% utilization: 270.81 x 352.08 um of core, 272.97 x
 356.40 um of die. Later RTL changes need a reason from a report, a review or
 a failing test.
 
-Placement figures come from run P5 (the flow of commit `a78484b` on the
-frozen RTL), clock-tree and global-routing figures from run B2 (the flow of
-commit `87b22b7` on P5's placement), and testbench and mutation figures from
-the frozen RTL. B2's detailed routing did not finish in this pass (its
-first iteration had reached 70% of the die after two hours, with about
-30,000 violations), so the design has no routed database, GDS, hand-off
-views or full `signoff run` yet, and is not signed off.
+The routed figures come from run B4, the flow of commit `4672786` on the
+frozen RTL, rebuilt from synthesis: placed, clock trees built and repaired,
+globally routed without overflow, routed in detail for two passes (10,049
+violations left), filled, streamed to GDS with its views, and judged by
+`make signoff` with every group and both modes. The design is not signed
+off. Testbench, coverage and mutation figures come from that same run on the
+frozen RTL. The flow at the head (commit `e8b1157`, run B5) maps the
+register arrays as written in synthesis and keeps the clock trunk at default
+width; B5 reached global routing, and its detailed routing was killed when
+memory ran out beside B4's sign-off run, so it has no routed figures.
 
-On B2's globally routed database `signoff run --only
-size,structure,crossings,equiv,rtl,placement,macros,grid` passes `size`,
-`structure`, `crossings`, `equiv`, `placement`, `macros` and `grid`, and
-fails `rtl` (pending row `pcl:rtl`). After B2's clock tree and hold repair, and at its
-global routing (no overflow), the flow's own timing reads:
+![Routed layout](runs/route.png)
 
-| Stage | SS setup WNS / TNS | SS hold | FF setup | FF hold |
+The routed picture is written by `make views` (`flow/image.tcl`) from run
+B4.
+
+`make signoff` on B4 (started on commit `6d5f8e4`, whose flow equals
+`4672786`'s) gave these results before this README landed; the `rtl`,
+`routing`, `goals`, `levels`, `faults` and `record` checks had not reported
+yet, so they have no figure here, and the run has no verdict line yet:
+
+| Result | Checks |
+|---|---|
+| PASS | lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, crossings, placement, parasitics, corners, constrained, sdc, grid, power, macros |
+| FAIL | slack, electrical, clocks, drc, lvs, ir |
+| N/A | antenna (the kit has no antenna rules), frozen, rebuilt |
+| not reported | rtl, routing, goals, levels, faults, record |
+
+The signoff worst setup path at SS in `func` runs from
+`u_sched.u_slots.g_merge[0].incoming[61]_reg` to
+`u_sched.u_slots.g_slot[5].top_stored[82]_reg` (-291.0 ps); the worst hold
+path at SS is `scan_in[9]` to `port_req_data[366]_reg/SI` (-50.2 ps). Static
+IR drop on VSS is 4.51% (31.6 mV at bank 11's SRAM), VDD is within 3%.
+
+| Stage (run B4) | SS setup WNS / TNS | SS hold WNS / TNS | FF setup | FF hold WNS / TNS |
 |---|---|---|---|---|
-| Clock tree, repaired (B2) | -313.7 ps / -548 ns | -78.6 ps | +104.9 ps | -66.2 ps |
-| Global routing (B2) | -343.0 ps / -665 ns | -76.1 ps | +156.1 ps | -64.2 ps |
+| Placement | -155.8 ps / -215 ns | | | |
+| Clock tree, repaired | -254.5 ps / -394 ns | -50.3 ps / -19.8 ns | +115.1 ps | -44.9 ps / -27.4 ns |
+| Global routing | -281.4 ps / -490 ns | -55.1 ps / -10.0 ns | +173.2 ps | -41.8 ps / -22.6 ns |
+| Routed, extracted (flow's report) | -291.0 ps / -502 ns | -47.5 ps / -11.1 ns | +157.5 ps | -42.5 ps / -24.4 ns |
 
-Clock skew at the registers is 146 ps at SS and 90 ps at FF, with a mean
-insertion delay of 591 ps and 356 ps; each SRAM is clocked on average 15 ps
-after the registers next to it (`runs/b2_first_full_pass.rst`).
+Clock skew at the registers on extracted parasitics is 146.2 ps at SS and
+87.3 ps at FF, with a mean insertion delay of 329.1 ps and 195.0 ps; each
+SRAM is clocked on average 13.6 ps after the registers within 25 um of its
+clock pin at SS (`make clock-report`, run B4).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, 12-probe keys | at least 562 Mpps | 563.2 Mpps | bench `workload` |
-| Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 455.5 Mpps (missed) | bench `mix` |
-| Rate, web traffic (shared port labels) | at least 562 Mpps | 562.5 Mpps | bench `repeat` |
+| Sustained rate, 12-probe keys | at least 562 Mpps | 563.2 Mpps | bench `workload` (run B4's sign-off) |
+| Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 438.6 Mpps (missed) | bench `mix` (run B4's sign-off) |
+| Rate, web traffic (shared port labels) | at least 562 Mpps | 562.5 Mpps | bench `repeat` (run B4's sign-off) |
 | Probe round trip, every bank | at most 6 cycles, equal at every bank | 4 cycles at all 12 banks | bench `latency` |
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency` |
-| Setup at SS, placed | WNS no worse than -45 ps (5% of 889 ps) | -158.3 ps (missed) | run P5 |
-| SLVT share | at most 32% of cells | 15.7% | run P5 |
+| Setup at SS, placed | WNS no worse than -45 ps (5% of 889 ps) | -155.8 ps (missed) | run B4 |
+| Setup at SS, routed | no violation | -291.0 ps, TNS -501.8 ns (missed) | run B4, `signoff` |
+| Hold, both modes | no violation | -50.2 ps SS, -43.3 ps TT, -42.5 ps FF (missed) | run B4, `signoff` |
+| SLVT share | at most 32% of cells | 15.5% | run B4 |
 | Outline aspect | 1.29 to 1.31 | 1.306 | floorplan |
-| Utilization | 46% at RTL freeze | 46.0% (15,202 um2 of cells) | run P5 |
-| Cells | about 50,000 (estimate) | 103,254 after synthesis, 105,795 placed | run P5 |
-| Static IR drop | within 3% per rail | not measured yet | |
-| Hold at SS and FF, both modes | no violation | -76.1 ps SS, -64.2 ps FF at global routing, func (flow's own figure) | run B2 |
+| Utilization | 46% at RTL freeze | 46.0% (15,162 um2 of cells) | run B4 |
+| Cells | about 50,000 (estimate) | 103,254 after synthesis, 105,100 placed | run B4 |
+| Static IR drop | within 3% per rail | VSS 4.51% (missed), VDD within 3% | run B4, `signoff` |
+| Scan chains | at most 16, flushed | 16 chains, every one flushed | run B4, `make scan-sim` |
 
 ## Done and open
 
@@ -66,34 +91,40 @@ Done: the specification (`doc/`), the reference model and the cycle-level
 scheduler model (`model/`), the full RTL (`rtl/`), a self-checking testbench
 with twelve runs (`tb/`, vectors in `tests/cases/`), the constraints by mode
 (`constraints/`), and the flow scripts from synthesis to GDS and the
-hand-off views (`flow/`, `Makefile`), run so far through global routing. `signoff run` passes `lock`, `design`, `bench`,
-`coverage` and `mutants` on the frozen RTL (29 of 30 mutants and 17 of 20 in
-control logic caught, one proved equivalent; the survivors change nothing at
-the ports, see `runs/m1_mutants.rst`).
+hand-off views (`flow/`, `Makefile`). Run B4 took the frozen RTL through
+every stage to a routed, filled and streamed database with its views, and
+`make signoff` judged it with every group and both modes. The project's own
+checks pass on it: floorplan and scan targets, IR feed points, clock skew
+and insertion (reported), the scan shift simulation through all 16 chains of
+the final netlist, and the four-state simulation of the synthesized and the
+final netlists.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Placed setup is not within 5% of the period: WNS -158.3 ps against -45 ps
-  after three placements with RTL changes for timing (P2, P3, P5). The worst
-  paths are the key slots' top-four merge (`runs/p5_freeze_placement.rst`).
-- The 36/3-probe mix runs at 455.5 Mpps against 562; one design attempt.
+- Setup: placed WNS -155.8 ps against -45 ps after three placements with
+  RTL changes for timing (P2, P3, P5), and -291.0 ps routed. The worst paths
+  are the key slots' top-four merge (`runs/p5_freeze_placement.rst`).
+- Hold misses up to 50.2 ps in both modes: hold repair after the tree stops
+  at its buffer cap, and no hold ECO has run on a routed database yet.
+- Slew on 948 pins at SS, and 176 ports that meet logic without a buffer:
+  the flow inserts no port buffers and repairs no slew on routed parasitics.
+- Port skew at one port register, 1.4 ps over the limit.
+- Routing: the router left 10,049 violations after its two passes, which
+  give the DRC misses and the 288 LVS shorts. A third of them are the clock
+  trunk's double-width wires on M4 and M5, which take rectangles only; the
+  head's flow keeps the trunk at default width (run B5, not routed yet).
+- The rtl check fails on B4's netlist, because synthesis widened twelve
+  register arrays and the check paired their flops with other RTL bits; with
+  the arrays mapped as written (commit `26fbf5b`) it passes on B5's globally
+  routed database (`runs/l1_rtl_check.rst`).
+- The 36/3-probe mix runs at 438.6 Mpps against 562; one design attempt.
 - The cell count is about twice the planned estimate, most of it in the
   scheduler's key slots (`runs/s1_first_synthesis.rst`).
-- Hold after the tree's repair: the repair stops at its cap of 8% of the
-  instances with -78.6 ps left at SS; the clock gates are clocked about
-  320 ps ahead of the registers, which also makes the gates' enables the
-  worst setup paths after the tree, and the hub reset reaches them through
-  ABC's chain of fanout buffers (`runs/b2_first_full_pass.rst`).
-- The rtl check: 6,305 of 16,131 registers are not matched to the RTL by
-  name, and 104 differ in its random runs; not analysed to the end.
-- B2's detailed routing, fill and GDS, the hand-off views and the full
-  sign-off run in both modes are not finished, so routed slack, IR drop,
-  DRC and LVS have no figures. The router needs 29 to 37 GB, so only one
-  runs at a time on this machine; the next pass drops the repeated pin
-  access, relieves the places where violations gather and bounds the
-  router's iterations (`runs/b2_first_full_pass.rst`).
-- CI takes about 24 minutes against the 20-minute aim (placement is most
-  of it; run on commit `c587102`).
+- A detailed routing run needs up to 41 GB, so it cannot share this
+  machine's 48 GB with a full sign-off run (run B5 was stopped so).
+
+Next: route B5's flow alone, insert port buffers, repair hold and slew on
+the routed database by a scripted ECO stage, and reroute.
 
 ## Tools
 
