@@ -38,8 +38,7 @@ memory ran out beside B4's sign-off run, so it has no routed figures.
 The routed picture is written by `make views` (`flow/image.tcl`) from run
 B4.
 
-`make signoff` on B4 (started on commit `6d5f8e4`, whose flow equals
-`4672786`'s) gave these results before this README landed; the `rtl`,
+`make signoff` on B4 (the flow of commit `4672786`) gave these results before this README landed; the `rtl`,
 `routing`, `goals`, `levels`, `faults` and `record` checks had not reported
 yet, so they have no figure here, and the run has no verdict line yet:
 
@@ -138,7 +137,7 @@ Debian packages it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (about 24 minutes at 8 threads) |
+| `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (about 21 minutes at 8 threads, run on commit `e8b1157`) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage each, into `build/flow/`; a stage is redone when the content of its inputs changes |
 | `make synth-units` | Cells by unit on the mapped hierarchy |
 | `make check-floorplan` | Holds the placed design to the floorplan targets |
