@@ -32,6 +32,14 @@ if {$setup_slack_ps >= $setup_floor_ps} {
   puts "cts: setup repair skipped, slack [format %.1f $setup_slack_ps] ps is below [format %.1f $setup_floor_ps] ps"
 }
 
+# Repair slew and capacitance with a margin
+# Placement parasitics read low against the routed wires: run B6 left 780
+# pins over the 320 ps slew limit at SS after routing, most of them on the
+# key slots' wide enable nets, which passed here without a margin.
+set design_margin_percent 20
+repair_design -slew_margin $design_margin_percent -cap_margin $design_margin_percent
+puts "cts: after design repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
 # Repair hold without derates or reconvergence pessimism removal
 # With both on, each move retimed the tree's tags and hold repair made no
 # progress in 40 minutes. With only the removal off it saw the full derate of
@@ -50,6 +58,16 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent
 }
 sta::set_crpr_enabled 1
 read_constraints
+
+# Repair hold again as sign-off times it
+# The first pass leaves the misses that its margin does not cover. With
+# derates and pessimism removal on, this pass inserted 1,901 buffers in a
+# few minutes on run B6's routed database after a first pass like the one
+# above, and cleared hold at both corners.
+set exact_hold_margin_ps 5
+if {[catch {repair_timing -hold -hold_margin $exact_hold_margin_ps -max_buffer_percent 4 -verbose} message]} {
+  puts "cts: exact hold repair stopped: $message"
+}
 
 # Legalize the repairs
 detailed_placement

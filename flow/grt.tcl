@@ -48,10 +48,15 @@ if {[sta::worst_slack -max -scene slow] >= $setup_floor_ps} {
   repair_timing -setup -setup_margin $setup_slack_margin_ps -skip_last_gasp -verbose
 }
 
-# Hold is repaired after the clock tree, on placement parasitics. On
+# Repair the hold misses left after the tree
+# Most hold is repaired after the clock tree, on placement parasitics. On
 # global-route parasitics the repair inserted about 20 buffers a minute in
-# run B1, so what is left is reported here and stays for a repair on the
-# routed database.
+# run B1, so it is capped at 1% of the cells here, for the few misses that
+# the routes add (12.3 ps at FF, 47 ps in total, in run B7).
+set route_hold_margin_ps 10
+if {[catch {repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent 1 -verbose} message]} {
+  puts "route: hold repair stopped: $message"
+}
 
 # Legalize and route the moved nets again
 global_route -start_incremental

@@ -12,10 +12,11 @@ set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_
 # Route in detail
 # The layers come from set_routing_layers above. The router stops after the
 # pass numbered route_end_iteration, so that a run that does not converge
-# still leaves a database and a violation report. Passes count from 0, so 1
-# gives two: in run B4 they took 44 and 64 minutes at 8 threads and left
-# 46,948 and then 10,049 violations.
-set route_end_iteration 1
+# still leaves a database and a violation report. Passes count from 0. The
+# first three rip up and route the whole die (27 and 40 minutes for the
+# first two at 12 threads in run B6, which stopped there with 5,832
+# violations); the later ones work only where violations are left.
+set route_end_iteration 4
 set drc_report $report_dir/6_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
