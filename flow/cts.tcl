@@ -103,6 +103,9 @@ detailed_placement
 # Build the trees
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# Balance the clock gates against nearby registers
+source flow/clock_balance.tcl
+
 # Route the tree's trunk on the upper layers at double spacing
 # The rule goes on the nets between the root and the last buffers or clock
 # gates. The leaf nets, which reach the registers' and SRAMs' clock pins on M1
