@@ -95,10 +95,13 @@ each free lane only selects one of them by its rank among the free lanes.
 
 Stage-2 loads follow admission order. The oldest waiting slot is loaded once
 all of its stage-1 returns have been combined. Its index is kept in a
-register of its own at the head of the admission order. The generator then
-reads the kept pairs of the slot that owns its address part and the
-port-pair hits of the slot that owns its port part, and places the final
-probes in its four lanes.
+register of its own at the head of the admission order, together with a
+one-hot copy for the slot updates and with the slots that own its address
+part and its port part, which are queued with it at admission. Every slot
+also has a flag, registered from its next state, that is set while it waits
+with no stage-1 probe open. The generator then
+reads the kept pairs of the address owner and the port-pair hits of the port
+owner, and places the final probes in its four lanes.
 
 Pick and port assignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,11 +160,26 @@ ones by priority, then combination number, and counts the hits, so that a
 fifth hit sets overflow. The best of up to four final hits of a class is
 found in the return cycle, with all six pairs compared at once, and compared
 with the slot's best hit at the next edge. The higher priority wins, then the
-lower rule ID. The kept pairs and
-the best hit of the slot that a class's returns address are read into a
-register as the returns arrive, so that the merge and the compare start
-from flip-flops. When the merge or the best-hit update of the same cycle
-writes that slot, its new value is registered instead.
+lower rule ID.
+
+The kept pairs and the best hit of the slot that a class's returns address
+are read into a register as the returns arrive, so that the merge and the
+compare start from flip-flops. The tag pipeline stage before the port's
+return register already holds the tags of the next returns, so each class's
+slot to read is decoded from it and registered. The read then starts at a
+flip-flop and does not wait for the lane select. When the merge or the
+best-hit update of the same cycle writes that slot, its new value is
+registered instead. Whether the merge writes it is also decided a cycle
+ahead.
+
+The merge itself compares nothing. Each arriving address-pair hit is compared
+by priority and combination number with the other arriving hits and with the
+four kept pairs that the next merge reads, and the merge ranks its entries
+from these registered compare bits. The kept pairs are compared as they stand
+in the slot when the merge of that cycle writes another slot. When it writes
+the same slot, the compares are made with the entries of that merge, the old
+pairs and the held hits, and each compare bit is moved to the position that
+the merge gives its entry.
 
 Write ports
 ~~~~~~~~~~~
@@ -467,7 +485,12 @@ The RTL carries these assertions. Each stops a simulation with an error.
    * - ``pcl_sched_slots``
      - Every return matches a request on its port, finds its slot busy with
        probes of that stage open, and shares its write port with no other
-       slot in that cycle.
+       slot in that cycle. The slot read a cycle ahead is the one that the
+       returns address. A merge places exactly one entry at each kept
+       position and none at the others. The stage-1 flags and the
+       head's owners agree with the slot registers.
+   * - ``pcl_probe_sched``
+     - The one-hot head select matches the head slot while a slot waits.
    * - ``pcl_sched_labels``
      - The label queue neither overflows nor underflows.
    * - ``pcl_sched_ctx``
@@ -527,3 +550,37 @@ stage or a cheaper structure.
 The registers that shortened these paths cost about 830 flip-flops and
 4,400 cells in the same synthesis, which gives 59,600 cells for the flat
 scheduler.
+
+The merge compares, the slot reads of the returns and the owners of the
+stage-2 head were later moved a cycle ahead, as described in `Return
+combining`_ and `Probe generation`_. The table below compares the whole block
+before and after that change, synthesized with ``flow/synth.tcl`` and timed
+at SS with ideal clocks and no wires. Note that paths which did not change
+move by about 25 ps from one synthesis to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst slack before (ps)
+     - Worst slack after (ps)
+   * - Kept pairs (``top_stored``)
+     - 110
+     - 205
+   * - Merge read register (``old_top``)
+     - 100
+     - 180
+   * - Slot release, from ``order_head``
+     - 141
+     - 267
+   * - Open final counts, from ``order_head``
+     - 141
+     - 301
+   * - Arriving hits against the kept pairs
+     - no such path
+     - 136
+
+The change costs about 1,600 cells, out of 105,300 for the block. The
+compare of an arriving hit with the kept pairs is now the longest path of
+the key slots. The flat delay mapping turns it into a ripple, for the same
+reason as the rank compare behind each bank.

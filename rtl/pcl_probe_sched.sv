@@ -244,6 +244,8 @@ module pcl_probe_sched #(
 
   // Keep slots in admission order for the stage-2 loads
   logic [3:0] order [SLOTS];
+  logic [3:0] order_addr_owner [SLOTS];
+  logic [3:0] order_port_owner [SLOTS];
   logic [3:0] order_write;
   logic [3:0] order_read;
   logic [4:0] order_count;
@@ -261,10 +263,14 @@ module pcl_probe_sched #(
       order_count <= '0;
       for (int i = 0; i < SLOTS; i++) begin
         order[i] <= '0;
+        order_addr_owner[i] <= '0;
+        order_port_owner[i] <= '0;
       end
     end else begin
       if (admit_slot) begin
         order[order_write] <= new_slot;
+        order_addr_owner[order_write] <= push_addr_owner;
+        order_port_owner[order_write] <= push_port_owner;
         order_write <= order_step(order_write);
       end
       if (load2) begin
@@ -274,21 +280,44 @@ module pcl_probe_sched #(
     end
   end
 
-  // Keep the head of the order in its own register, because it selects the
-  // stage-2 inputs through two levels of slot reads
-  logic [3:0] order_after;
-  logic [3:0] head_on_load;
-  logic [3:0] head_on_hold;
+  // Keep the head of the order, its owners and a one-hot copy in registers
+  // of their own, so that the stage-2 inputs are read through one level of
+  // slot reads and the slot updates need no decode
+  logic [3:0]       order_after;
+  logic             push_after;
+  logic             push_head;
+  logic [3:0]       head_addr_owner;
+  logic [3:0]       head_port_owner;
+  logic [SLOTS-1:0] head_select;
 
   assign order_after = order_step(order_read);
-  assign head_on_load = (admit_slot && order_write == order_after) ? new_slot : order[order_after];
-  assign head_on_hold = (admit_slot && order_write == order_read) ? new_slot : order_head;
+  assign push_after = admit_slot & order_write == order_after;
+  assign push_head = admit_slot & order_write == order_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       order_head <= '0;
-    end else begin
-      order_head <= load2 ? head_on_load : head_on_hold;
+      head_addr_owner <= '0;
+      head_port_owner <= '0;
+      head_select <= SLOTS'(1);
+    end else if (load2) begin
+      order_head <= push_after ? new_slot : order[order_after];
+      head_addr_owner <= push_after ? push_addr_owner : order_addr_owner[order_after];
+      head_port_owner <= push_after ? push_port_owner : order_port_owner[order_after];
+      head_select <= SLOTS'(1) << (push_after ? new_slot : order[order_after]);
+    end else if (push_head) begin
+      order_head <= new_slot;
+      head_addr_owner <= push_addr_owner;
+      head_port_owner <= push_port_owner;
+      head_select <= SLOTS'(1) << new_slot;
+    end
+  end
+
+  // Check the one-hot copy of a waiting head
+  always_ff @(posedge clk) begin
+    if (!rst && order_count != '0) begin
+      assert (head_select == SLOTS'(1) << order_head)
+        else $error("head select does not match head slot %0d", order_head);
     end
   end
 
@@ -344,6 +373,9 @@ module pcl_probe_sched #(
   logic [1:0]  tag_group [8];
   logic [3:0]  tag_slot [8];
   logic [3:0]  tag_comb [8];
+  logic [7:0]  tag_ahead_valid;
+  logic [1:0]  tag_ahead_group [8];
+  logic [3:0]  tag_ahead_slot [8];
 
   assign insert_request = {gen2_emit, gen1_emit};
   assign gen1_free = lane_free[7:0];
@@ -358,23 +390,26 @@ module pcl_probe_sched #(
   end
 
   pcl_sched_pool u_pool (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .insert_request (insert_request),
-    .insert_entry   (insert_entry),
-    .lane_free      (lane_free),
-    .class_busy1    (class_busy1),
-    .class_busy2    (class_busy2),
-    .bank_block     (bank_block),
-    .port_valid     (port_valid),
-    .port_bank      (port_bank),
-    .port_data      (port_data),
-    .tag_valid      (tag_valid),
-    .tag_group      (tag_group),
-    .tag_slot       (tag_slot),
-    .tag_comb       (tag_comb),
-    .probe_count    (evt_probes)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .insert_request  (insert_request),
+    .insert_entry    (insert_entry),
+    .lane_free       (lane_free),
+    .class_busy1     (class_busy1),
+    .class_busy2     (class_busy2),
+    .bank_block      (bank_block),
+    .port_valid      (port_valid),
+    .port_bank       (port_bank),
+    .port_data       (port_data),
+    .tag_valid       (tag_valid),
+    .tag_group       (tag_group),
+    .tag_slot        (tag_slot),
+    .tag_comb        (tag_comb),
+    .tag_ahead_valid (tag_ahead_valid),
+    .tag_ahead_group (tag_ahead_group),
+    .tag_ahead_slot  (tag_ahead_slot),
+    .probe_count     (evt_probes)
   );
 
   // Drive the probe ports, of which the pool serves eight
@@ -415,6 +450,9 @@ module pcl_probe_sched #(
     .alloc_overflow   (label_overflow),
     .alloc_open       (stage1_total),
     .head             (order_head),
+    .head_select      (head_select),
+    .head_addr_owner  (head_addr_owner),
+    .head_port_owner  (head_port_owner),
     .head_stage1_done (head_stage1_done),
     .head_pair        (head_pair),
     .head_pair_count  (head_pair_count),
@@ -429,6 +467,9 @@ module pcl_probe_sched #(
     .tag_group        (tag_group),
     .tag_slot         (tag_slot),
     .tag_comb         (tag_comb),
+    .tag_ahead_valid  (tag_ahead_valid),
+    .tag_ahead_group  (tag_ahead_group),
+    .tag_ahead_slot   (tag_ahead_slot),
     .vacant           (slot_vacant),
     .release_now      (slot_release),
     .done_valid       (done_valid),

@@ -20,6 +20,9 @@ module pcl_sched_pool (
   output logic [1:0]   tag_group [8],
   output logic [3:0]   tag_slot [8],
   output logic [3:0]   tag_comb [8],
+  output logic [7:0]   tag_ahead_valid,
+  output logic [1:0]   tag_ahead_group [8],
+  output logic [3:0]   tag_ahead_slot [8],
 
   output logic [3:0]   probe_count
 );
@@ -307,6 +310,9 @@ module pcl_sched_pool (
     assign tag_group[p] = pipe_group[3];
     assign tag_slot[p] = pipe_slot[3];
     assign tag_comb[p] = pipe_comb[3];
+    assign tag_ahead_valid[p] = pipe_valid[2];
+    assign tag_ahead_group[p] = pipe_group[2];
+    assign tag_ahead_slot[p] = pipe_slot[2];
   end
 
   // Report which write-port classes hold probes in each stage

@@ -16,6 +16,9 @@ module pcl_sched_slots #(
   input  logic [4:0]        alloc_open,
 
   input  logic [3:0]        head,
+  input  logic [SLOTS-1:0]  head_select,
+  input  logic [3:0]        head_addr_owner,
+  input  logic [3:0]        head_port_owner,
   output logic              head_stage1_done,
   output logic [47:0]       head_pair,
   output logic [2:0]        head_pair_count,
@@ -31,6 +34,9 @@ module pcl_sched_slots #(
   input  logic [1:0]        tag_group [8],
   input  logic [3:0]        tag_slot [8],
   input  logic [3:0]        tag_comb [8],
+  input  logic [7:0]        tag_ahead_valid,
+  input  logic [1:0]        tag_ahead_group [8],
+  input  logic [3:0]        tag_ahead_slot [8],
 
   output logic [SLOTS-1:0]  vacant,
   output logic [SLOTS-1:0]  release_now,
@@ -49,6 +55,7 @@ module pcl_sched_slots #(
   logic [3:0]       port_owner [SLOTS];
   logic [12:0]      proto [SLOTS];
   logic [SLOTS-1:0] overflow;
+  logic [SLOTS-1:0] stage1_done;
   logic [4:0]       open1 [SLOTS];
   logic [4:0]       open2 [SLOTS];
   logic [111:0]     top [SLOTS];
@@ -98,16 +105,21 @@ module pcl_sched_slots #(
     end
   end
 
-  // Select each lane's return, from port r or port r + 4
+  // Select each lane's return, from port r or port r + 4, and the slot of
+  // the lane's return at the next edge
   logic        lane_valid [12];
   logic [3:0]  lane_slot [12];
   logic [28:0] lane_data [12];
   logic [3:0]  lane_comb [12];
+  logic        ahead_valid [12];
+  logic [3:0]  ahead_slot [12];
 
   for (genvar g = 0; g < 3; g++) begin : g_group
     for (genvar r = 0; r < 4; r++) begin : g_lane
       logic from_low;
       logic from_high;
+      logic ahead_low;
+      logic ahead_high;
 
       assign from_low = tag_valid[r] & tag_group[r] == 2'(g);
       assign from_high = tag_valid[r + 4] & tag_group[r + 4] == 2'(g);
@@ -115,6 +127,11 @@ module pcl_sched_slots #(
       assign lane_slot[4*g + r] = from_low ? tag_slot[r] : tag_slot[r + 4];
       assign lane_data[4*g + r] = from_low ? ret_data[r] : ret_data[r + 4];
       assign lane_comb[4*g + r] = from_low ? tag_comb[r] : tag_comb[r + 4];
+
+      assign ahead_low = tag_ahead_valid[r] & tag_ahead_group[r] == 2'(g);
+      assign ahead_high = tag_ahead_valid[r + 4] & tag_ahead_group[r + 4] == 2'(g);
+      assign ahead_valid[4*g + r] = ahead_low | ahead_high;
+      assign ahead_slot[4*g + r] = ahead_low ? tag_ahead_slot[r] : tag_ahead_slot[r + 4];
     end
   end
 
@@ -223,6 +240,45 @@ module pcl_sched_slots #(
     end
   end
 
+  // Compare the address-pair entries a cycle ahead
+  // The merge ranks its entries from registered compare bits, because the
+  // compares at the merge made the longest path after placement (runs B4 to
+  // B6). Each arriving entry is compared with the other arriving entries,
+  // with the entries held for this cycle's merge, and per class with the
+  // kept pairs that the next merge will read.
+  function automatic logic beats(input logic [15:0] a, input logic [15:0] b);
+    return (a[15:4] > b[15:4]) || (a[15:4] == b[15:4] && a[3:0] < b[3:0]);
+  endfunction
+
+  logic [15:0] arriving_key [4];
+  logic [15:0] held_key [4];
+  logic [3:0]  arriving_wins_arriving [4];
+  logic [3:0]  arriving_wins_held [4];
+  logic [3:0]  incoming_wins_incoming [4];
+
+  for (genvar m = 0; m < 4; m++) begin : g_key
+    assign arriving_key[m] = {lane_data[m][11:0], lane_comb[m]};
+    assign held_key[m] = {held_priority[m], held_comb[m]};
+    for (genvar n = 0; n < 4; n++) begin : g_key_pair
+      if (n == m) begin : g_self
+        assign arriving_wins_arriving[m][n] = 1'b0;
+      end else begin : g_other
+        assign arriving_wins_arriving[m][n] = beats(arriving_key[m], arriving_key[n]);
+      end
+      assign arriving_wins_held[m][n] = beats(arriving_key[m], held_key[n]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int m = 0; m < 4; m++) begin
+        incoming_wins_incoming[m] <= '0;
+      end
+    end else begin
+      incoming_wins_incoming <= arriving_wins_arriving;
+    end
+  end
+
   // Merge address-pair hits, one key slot per class and cycle
   logic         merge_write [4];
   logic [3:0]   merge_slot [4];
@@ -231,54 +287,72 @@ module pcl_sched_slots #(
   logic         merge_over [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_merge
-    logic [3:0]  member;
     logic [27:0] incoming [4];
-    logic [1:0]  upper;
 
-    for (genvar r = 0; r < 4; r++) begin : g_member
-      assign member[r] = held_valid[r] & held_hit[r] & held_slot[r][1:0] == 2'(c);
+    for (genvar r = 0; r < 4; r++) begin : g_incoming
       assign incoming[r] = {held_label[r], held_priority[r], held_comb[r]};
     end
 
+    // Find the class's hits among the arriving lanes, and the class's slot
+    // among the lanes that arrive at the next edge
+    logic [3:0] arriving_hit;
+    logic [1:0] arriving_hit_upper;
+    logic [3:0] ahead;
+    logic [1:0] ahead_upper;
+
+    for (genvar r = 0; r < 4; r++) begin : g_arriving
+      assign arriving_hit[r] = lane_valid[r] & lane_data[r][28] & lane_slot[r][1:0] == 2'(c);
+      assign ahead[r] = ahead_valid[r] & ahead_slot[r][1:0] == 2'(c);
+    end
+
     always_comb begin
-      upper = '0;
+      arriving_hit_upper = '0;
+      ahead_upper = '0;
       for (int r = 0; r < 4; r++) begin
-        if (member[r]) begin
-          upper = held_slot[r][3:2];
+        if (arriving_hit[r]) begin
+          arriving_hit_upper = lane_slot[r][3:2];
         end
+        if (ahead[r]) begin
+          ahead_upper = ahead_slot[r][3:2];
+        end
+      end
+    end
+
+    // Register the merge's members and slot, the slot to read and whether
+    // the merge writes it, so that all of them start from flip-flops
+    logic [3:0] member;
+    logic [1:0] upper;
+    logic [1:0] read_upper;
+    logic       forward;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        member <= '0;
+        upper <= '0;
+        read_upper <= '0;
+        forward <= 1'b0;
+      end else begin
+        member <= arriving_hit;
+        upper <= arriving_hit_upper;
+        read_upper <= ahead_upper;
+        forward <= |arriving_hit & arriving_hit_upper == ahead_upper;
       end
     end
 
     assign merge_write[c] = |member;
     assign merge_slot[c] = {upper, 2'(c)};
 
-    // Read the class's slot one cycle ahead, from the lanes as they arrive,
-    // and take the merge of this cycle instead when it writes the same slot
-    logic [3:0]   arriving;
-    logic [1:0]   arriving_upper;
+    // Read the class's slot one cycle ahead, and take the merge of this
+    // cycle instead when it writes the same slot
     logic [111:0] read_top;
     logic [2:0]   read_kept;
     logic         read_over;
-    logic         forward;
     logic [111:0] old_top;
     logic [2:0]   old_kept;
     logic         old_over;
 
-    for (genvar r = 0; r < 4; r++) begin : g_arriving
-      assign arriving[r] = lane_valid[r] & lane_slot[r][1:0] == 2'(c);
-    end
-
     always_comb begin
-      arriving_upper = '0;
-      for (int r = 0; r < 4; r++) begin
-        if (arriving[r]) begin
-          arriving_upper = lane_slot[r][3:2];
-        end
-      end
-    end
-
-    always_comb begin
-      case (arriving_upper)
+      case (read_upper)
         2'd0: begin
           read_top = top[c];
           read_kept = kept[c];
@@ -297,30 +371,83 @@ module pcl_sched_slots #(
       endcase
     end
 
-    assign forward = merge_write[c] & merge_slot[c][3:2] == arriving_upper;
+    // Compare the arriving entries with the pairs that the next merge reads
+    // A forwarded merge is built from this merge's old and held entries, so
+    // the compares with those are placed by the merge's own ranks.
+    logic [111:0] compared_top;
+    logic [3:0]   old_at [4];
+    logic [3:0]   new_at [4];
+    logic [3:0]   arriving_wins_compared [4];
+    logic [3:0]   arriving_wins_merged [4];
+    logic [3:0]   incoming_wins_old [4];
+
+    assign compared_top = forward ? old_top : read_top;
+
+    for (genvar m = 0; m < 4; m++) begin : g_arriving_cmp
+      for (genvar q = 0; q < 4; q++) begin : g_entry_cmp
+        assign arriving_wins_compared[m][q] = beats(arriving_key[m], compared_top[28*q +: 16]);
+        assign arriving_wins_merged[m][q] = |(old_at[q] & arriving_wins_compared[m])
+                                          | |(new_at[q] & arriving_wins_held[m]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         old_top <= '0;
         old_kept <= '0;
         old_over <= 1'b0;
+        for (int m = 0; m < 4; m++) begin
+          incoming_wins_old[m] <= '0;
+        end
       end else begin
         old_top <= forward ? merge_top[c] : read_top;
         old_kept <= forward ? merge_kept[c] : read_kept;
         old_over <= forward ? merge_over[c] : read_over;
+        incoming_wins_old <= forward ? arriving_wins_merged : arriving_wins_compared;
       end
     end
 
     pcl_sched_top4 u_top4 (
-      .old_top   (old_top),
-      .old_kept  (old_kept),
-      .old_over  (old_over),
-      .new_valid (member),
-      .new_entry (incoming),
-      .top       (merge_top[c]),
-      .kept      (merge_kept[c]),
-      .over      (merge_over[c])
+      .old_top      (old_top),
+      .old_kept     (old_kept),
+      .old_over     (old_over),
+      .new_valid    (member),
+      .new_entry    (incoming),
+      .new_wins_old (incoming_wins_old),
+      .new_wins_new (incoming_wins_incoming),
+      .top          (merge_top[c]),
+      .kept         (merge_kept[c]),
+      .over         (merge_over[c]),
+      .old_at       (old_at),
+      .new_at       (new_at)
     );
+
+    // Check the registered read against the lanes as they arrive, and that
+    // every kept position takes exactly one entry
+    logic [1:0] arriving_upper;
+
+    always_comb begin
+      arriving_upper = '0;
+      for (int r = 0; r < 4; r++) begin
+        if (lane_valid[r] && lane_slot[r][1:0] == 2'(c)) begin
+          arriving_upper = lane_slot[r][3:2];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (read_upper == arriving_upper)
+          else $error("class %0d reads slot group %0d, returns are for %0d", c, read_upper, arriving_upper);
+        if (merge_write[c]) begin
+          for (int k = 0; k < 4; k++) begin
+            assert ($countones({old_at[k], new_at[k]}) == ((3'(k) < merge_kept[c]) ? 1 : 0))
+              else $error("class %0d merge places %0d entries at position %0d", c,
+                          $countones({old_at[k], new_at[k]}), k);
+          end
+        end
+      end
+    end
   end
 
   // Update the best final hit, one key slot per class and cycle. The slot's
@@ -329,14 +456,42 @@ module pcl_sched_slots #(
   logic [25:0] best_value [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_best
+    logic [3:0]  ahead;
+    logic [1:0]  ahead_upper;
+    logic [1:0]  read_upper;
+    logic        same_slot;
     logic        read_hit;
     logic [25:0] read_best;
     logic        forward;
     logic        old_hit;
     logic [25:0] old_best;
 
+    // Find the slot of the class's final returns at the next edge
+    for (genvar r = 0; r < 4; r++) begin : g_ahead
+      assign ahead[r] = ahead_valid[8 + r] & ahead_slot[8 + r][1:0] == 2'(c);
+    end
+
     always_comb begin
-      case (final_slot[c][3:2])
+      ahead_upper = '0;
+      for (int r = 0; r < 4; r++) begin
+        if (ahead[r]) begin
+          ahead_upper = ahead_slot[8 + r][3:2];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_upper <= '0;
+        same_slot <= 1'b1;
+      end else begin
+        read_upper <= ahead_upper;
+        same_slot <= final_slot[c][3:2] == ahead_upper;
+      end
+    end
+
+    always_comb begin
+      case (read_upper)
         2'd0: begin
           read_hit = best_hit[c];
           read_best = {best_rule[c], best_priority[c]};
@@ -352,7 +507,7 @@ module pcl_sched_slots #(
       endcase
     end
 
-    assign forward = best_write[c] & held_final_slot[c][3:2] == final_slot[c][3:2];
+    assign forward = best_write[c] & same_slot;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -361,6 +516,14 @@ module pcl_sched_slots #(
       end else begin
         old_hit <= forward | read_hit;
         old_best <= forward ? best_value[c] : read_best;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (read_upper == final_slot[c][3:2])
+          else $error("class %0d reads best hit of slot group %0d, returns are for %0d", c,
+                      read_upper, final_slot[c][3:2]);
       end
     end
 
@@ -387,7 +550,7 @@ module pcl_sched_slots #(
       if (t == s) begin : g_self
         assign reader[t] = 1'b0;
       end else begin : g_other
-        assign reader[t] = allocated[t] & ~loaded[t] & ~(load2 & head == 4'(t))
+        assign reader[t] = allocated[t] & ~loaded[t] & ~(load2 & head_select[t])
                          & (addr_owner[t] == 4'(s) | port_owner[t] == 4'(s));
       end
     end
@@ -426,14 +589,19 @@ module pcl_sched_slots #(
                         best_hit[done_slot], overflow[done_slot]};
 
   // Read the waiting head slot and its owners for the stage-2 load
-  assign head_stage1_done = allocated[head] & ~loaded[head] & open1[head] == '0;
-  assign head_pair_count = kept[addr_owner[head]];
-  assign head_port = port_hit[port_owner[head]];
-  assign head_port_mask = port_mask[port_owner[head]];
-  assign head_proto = proto[head];
+  assign head_stage1_done = |(stage1_done & head_select);
+  assign head_pair_count = kept[head_addr_owner];
+  assign head_port = port_hit[head_port_owner];
+  assign head_port_mask = port_mask[head_port_owner];
+  always_comb begin
+    head_proto = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_proto = head_proto | (proto[s] & {13{head_select[s]}});
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_head_pair
-    assign head_pair[12*k +: 12] = top[addr_owner[head]][28*k + 16 +: 12];
+    assign head_pair[12*k +: 12] = top[head_addr_owner][28*k + 16 +: 12];
   end
 
   // Update each slot
@@ -498,7 +666,7 @@ module pcl_sched_slots #(
         if (done_valid && done_slot == 4'(s)) begin
           busy[s] <= 1'b0;
         end
-        if (load2 && head == 4'(s)) begin
+        if (load2 && head_select[s]) begin
           loaded[s] <= 1'b1;
           open2[s] <= load2_open;
           overflow[s] <= overflow[s] | over[addr_owner[s]];
@@ -520,6 +688,18 @@ module pcl_sched_slots #(
           best_priority[s] <= best_value[C][11:0];
           best_rule[s] <= best_value[C][25:12];
         end
+      end
+    end
+
+    // Flag a slot whose stage-1 returns are all in, from its next state
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage1_done[s] <= 1'b0;
+      end else if (take) begin
+        stage1_done[s] <= start_open == '0;
+      end else begin
+        stage1_done[s] <= allocated[s] & ~release_now[s] & ~loaded[s] & ~(load2 & head_select[s])
+                        & open1[s] == 5'(count1);
       end
     end
 
@@ -561,6 +741,14 @@ module pcl_sched_slots #(
   // Check that every return finds its slot waiting for it
   always_ff @(posedge clk) begin
     if (!rst) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        assert (stage1_done[s] == (allocated[s] && !loaded[s] && open1[s] == '0))
+          else $error("stage-1 flag of slot %0d does not match its count", s);
+      end
+      if (allocated[head] && !loaded[head]) begin
+        assert (head_addr_owner == addr_owner[head] && head_port_owner == port_owner[head])
+          else $error("owners held for head slot %0d do not match the slot", head);
+      end
       for (int p = 0; p < 8; p++) begin
         assert (ret_valid[p] == tag_valid[p])
           else $error("return on port %0d does not match its request", p);

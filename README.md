@@ -10,7 +10,7 @@ around its hash-bank crossbar.
 
 ![Placed layout](runs/place.png)
 
-The picture is written by `make place` (`flow/image.tcl`) from run P5 on the
+The picture is written by `make place` (`flow/image.tcl`) from run P8 on the
 freeze outline: the 24 macros at the north, south and west edges, the
 scheduler's hub in the corridor, and the bank logic in the bank-pair
 channels.
@@ -21,6 +21,14 @@ RTL freeze: commit `d2716a5`. The outline follows from its placed
 standard-cell area (15,202 um2 in run P5) at 46% utilization: 270.81 x 352.08 um of core, 272.97 x
 356.40 um of die. Later RTL changes need a reason from a report, a review or
 a failing test.
+
+One such change followed from the placed timing of runs B4 to B6: the
+scheduler's merge compares, the slot reads of the returns and the stage-2
+head's owners were moved a cycle ahead, with no change at the ports (the
+bench's figures are the same, byte for byte). Run P8 placed it on the freeze
+outline at 46.3% utilization: WNS -150.1 ps and TNS -76 ns at SS, against
+-195.4 ps and -324 ns for the frozen RTL (`runs/p8_scheduler_retiming.rst`).
+The routed runs below are on the frozen RTL.
 
 The routed figures come from run B6, the flow of commit `04c9959` on the
 frozen RTL: placed with 182 port buffers, clock trees built and repaired,
