@@ -159,3 +159,23 @@ beside this file give the cause and fix of each run that decided something.
      - 5,832 (router)
      - 15,097 (placed)
      - :doc:`b6_routed_eco`
+   * - B7
+     - 77d4b18 (RTL freeze d2716a5)
+     - routed (five passes), filled, streamed, full sign-off
+     - -341 (routed, extracted)
+     - -645
+     - +0.1 (SS), -8.9 (FF)
+     - 0
+     - 29 (router)
+     - 15,150 (placed)
+     - :doc:`b7_hold_before_route`
+   * - P8
+     - a28ca1f (scheduler retimed after the freeze)
+     - placement; clock tree and global routing with the clock gates' balance
+     - -150 (placed), -290 (global routing)
+     - -76 (placed), -200 (global routing)
+     - +7.8 (SS), +0.3 (FF) at global routing
+     - 0
+     - not run
+     - 15,450 (placed)
+     - :doc:`p8_scheduler_retiming`

@@ -85,5 +85,51 @@ and WNS is still 105 ps short of -45 ps. The picture in ``runs/place.png``
 is P8's: the hub's logic fills a dense block east of the corridor's centre,
 where the detailed router leaves most of its violations.
 
-Not run on P8: clock trees, routing and sign-off. The routed run of the
-same session, B7, is on the frozen RTL.
+Clock tree and global routing
+-----------------------------
+
+P8 went on through ``make grt`` (4 threads) with the flow of commit
+``a28ca1f``, which adds the clock gates' balance (``flow/clock_balance.tcl``)
+to B7's repairs:
+
+.. code-block:: text
+
+   cts: before    free-running  7768 sinks  min  574.3  mean  591.8  max  638.3 ps
+   cts: before    gated         8572 sinks  min  526.5  mean  591.4  max  681.5 ps
+   cts: after     gated         8572 sinks  min  571.9  mean  607.9  max  681.5 ps
+   cts: registers gates against the registers around them: min -11.7  mean 21.5  max 86.6 ps
+   cts: 95 clock delay buffers
+   [INFO RSZ-0032] Inserted 9754 hold buffers.
+   [INFO RSZ-0032] Inserted 4065 hold buffers.
+   cts: slow  setup  -259.7 ps  tns -145591.0 ps  hold     4.6 ps  tns       0.0 ps
+   cts: fast  setup   114.6 ps  tns       0.0 ps  hold    -0.9 ps  tns      -0.9 ps
+   route: global routing has no overflow
+   route: slow  setup  -290.9 ps  hold   -41.9 ps
+   route: fast  setup   129.6 ps  hold   -25.5 ps
+   [INFO RSZ-0032] Inserted 1358 hold buffers.
+   route: hold repair stopped: RSZ-0060
+   route: slow  setup  -290.0 ps  tns -200022.8 ps  hold     7.8 ps  tns       0.0 ps
+   route: fast  setup   127.6 ps  tns       0.0 ps  hold     0.3 ps  tns       0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - B7 (frozen RTL, no balance)
+     - P8
+   * - Setup after the tree, repaired (ps / ns)
+     - -302.3 / -516
+     - -259.7 / -146
+   * - Setup at global routing (ps / ns)
+     - -337.6 / -639
+     - -290.0 / -200
+   * - Hold buffers, tree and global routing
+     - 14,286
+     - 15,177
+
+The early clock gates were delayed by 95 buffers, and gates up to 87 ps
+late are left as they are. Before its repair, hold at global routing read
+-41.9 ps (SS) and -25.5 ps (FF), against -0.3 and -12.2 ps in B7. The
+clock delay buffers, whose nets are estimated as M5 after the tree, are a
+likely cause, which was not checked. The repair stopped at its 1% cap and
+still left no miss. P8 has not been routed in detail.
