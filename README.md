@@ -30,90 +30,96 @@ outline at 46.3% utilization: WNS -150.1 ps and TNS -76 ns at SS, against
 -195.4 ps and -324 ns for the frozen RTL (`runs/p8_scheduler_retiming.rst`).
 The routed runs below are on the frozen RTL.
 
-The routed figures come from run B6, the flow of commit `04c9959` on the
-frozen RTL: placed with 182 port buffers, clock trees built and repaired,
-globally routed without overflow, routed in detail for two passes (5,832
-violations left, against B4's 10,049), filled, streamed to GDS with its
-views, checked by the project's own scripts, and judged by
+The routed figures come from run B7, the flow of commit `77d4b18` on the
+frozen RTL: placed with 702 port buffers, clock trees built, slew repaired
+with a margin and hold repaired in two passes after the tree and again at
+global routing, globally routed without overflow, routed in detail for five
+passes (29 violations left, against B6's 5,832), filled, streamed to GDS
+with its views, checked by the project's own scripts, and judged by
 `signoff run signoff/pcl.toml --record` with every group and both modes. The
 design is not signed off. Testbench, coverage and mutation figures come from
-that same run. The ECO stage (`flow/eco.tcl`) repaired hold and slew on B6's
-routed wires, but its routing rerouted the whole die and was stopped, so B6
-was finished from the routed database without it (`runs/b6_routed_eco.rst`).
+that same run, on the frozen RTL; CI runs them on the head's RTL.
 
 ![Routed layout](runs/route.png)
 
 The routed picture is written by `make views` (`flow/image.tcl`) from run
-B6.
+B7.
 
-B6's sign-off run ended:
+B7's sign-off run ended:
 
-    SIGNOFF FAIL pcl (not signed off): 20 passed; failed: rtl, clocks, record; open: routing, ir, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL pcl (not signed off): 22 passed; failed: drc, lvs; open: routing, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 | Result | Checks |
 |---|---|
-| PASS | lock, size, structure, design, bench, equiv, coverage, crossings, mutants, gatesim, grid, placement, power, parasitics, corners, macros, exceptions, constrained, sdc, goals |
-| FAIL | rtl, clocks, record: each fails only because its pending row had nothing left under it (the rows were written for B4); the rows are removed since |
-| OPEN (on the pending list) | slack, electrical, routing, drc, lvs, ir |
-| N/A | antenna (the kit has no antenna rules), frozen, rebuilt, levels (no hardened block), faults (none listed) |
+| PASS | lock, size, design, structure, bench, equiv, placement, coverage, crossings, gatesim, mutants, rtl, grid, power, parasitics, corners, exceptions, constrained, clocks, sdc, macros, goals |
+| FAIL | drc, lvs: each fails only because its pending row had nothing left under it; with the rows removed, `signoff run --only drc,lvs` on the same build passed both |
+| OPEN (on the pending list) | slack, electrical, routing, ir |
+| N/A | antenna (the kit has no antenna rules), frozen, rebuilt, levels (no hardened block), faults (none listed), record (figures written with `--record`, not compared) |
 
-With the three rows removed, every remaining failure has a pending row,
-so these results would read SIGNOFF OPEN by the verdict's rules; no run has
-shown that yet. The run wrote its 21 main figures to `runs/signoff.csv`,
-which the `record` check compares from now on.
+With the two rows removed, every check that still fails has a pending row,
+so these results read SIGNOFF OPEN by the verdict's rules; no full run has
+shown that verdict yet. The run wrote its 21 main figures to
+`runs/signoff.csv`, which the `record` check compares from now on.
 
-Its record is `runs/b6_routed_eco.rst`, and its worst paths are in
-`runs/b6_worst_paths.txt`. The worst setup path at SS in `func` runs from
-`u_sched.u_slots.g_merge[0].incoming[8]_reg` to
-`u_sched.u_slots.g_slot[1].top_stored[26]_reg` (-327.0 ps), launched 81 ps
-after its capture clock; the worst hold path is
-`u_sched.u_gen2.port_count[0]_reg` to `u_sched.u_slots.held_slot[8][3]_reg/SI`
-(-54.1 ps at SS). Static IR drop on VSS is 4.46% (31.2 mV at bank 11's SRAM);
-VDD is within 3%.
+Its record is `runs/b7_hold_before_route.rst`, and its worst paths are in
+`runs/b7_worst_paths.txt`. The worst setup path at SS in `func` is still
+the key slots' merge, from `u_sched.u_slots.g_merge[0].incoming[8]_reg` to
+`u_sched.u_slots.g_slot[1].top_stored[26]_reg` (-341.0 ps), launched 78 ps
+after its capture clock. The worst hold path at FF runs from
+`u_sched.u_pool.bank[50]_reg`, behind a clock gate, to the free-running
+`u_sched.u_pool.earlier[540]_reg/SI` (-8.9 ps). Static IR drop on VSS is
+4.47% (31.3 mV at bank 11's SRAM); VDD is within 3%.
 
-| Sign-off slack (run B6) | Setup WNS / TNS | Hold WNS / TNS (endpoints) |
+| Sign-off slack (run B7) | Setup WNS / TNS | Hold WNS / TNS (endpoints) |
 |---|---|---|
-| func, SS | -327.0 ps / -626.1 ns (4,007 endpoints); output setup -77.5 ps at `res_valid` | -54.1 ps / -19.72 ns (893) |
-| func, TT | +20.2 ps | -45.9 ps / -22.81 ns (1,430) |
-| func, FF | +154.4 ps | -40.1 ps / -30.37 ns (1,857) |
-| shift, SS | +2,351 ps | -54.1 ps / -19.72 ns (893) |
-| shift, TT | +2,513 ps | -45.9 ps / -22.81 ns (1,430) |
-| shift, FF | +2,597 ps | -40.1 ps / -30.37 ns (1,857) |
+| func, SS | -341.0 ps / -645.3 ns (3,973 endpoints); output setup -82.7 ps at `res_valid` | passes |
+| func, TT | passes | -5.6 ps / -0.03 ns (15) |
+| func, FF | passes | -8.9 ps / -0.20 ns (64) |
+| shift, SS | passes | passes |
+| shift, TT | passes | -5.6 ps / -0.03 ns (15) |
+| shift, FF | passes | -8.9 ps / -0.20 ns (64) |
 
-The run before, B4 (flow of commit `4672786`), ended
-`SIGNOFF FAIL pcl (not signed off): 20 passed; failed: routing, record; open: rtl, ir, drc, lvs, slack, clocks, electrical`,
-with setup -291.0 ps at SS, hold -50.2 ps, 10,049 router violations, 288
-shorts and the trunk's double-width wires in the DRC deck
-(`runs/b4_reset_trees_route.rst`, `runs/b4_worst_paths.txt`).
+The run before, B6 (flow of commit `04c9959`), ended
+`SIGNOFF FAIL pcl (not signed off): 20 passed; failed: rtl, clocks, record; open: routing, ir, drc, lvs, slack, electrical`,
+with setup -327.0 ps at SS, hold -54.1 ps (SS) and -40.1 ps (FF), slew over
+its limit on 780 pins, 5,832 router violations and 217 LVS shorts
+(`runs/b6_routed_eco.rst`, `runs/b6_worst_paths.txt`).
 
-| Stage (run B6) | SS setup WNS / TNS | SS hold WNS / TNS | FF setup | FF hold WNS / TNS |
+| Stage (run B7) | SS setup WNS / TNS | SS hold WNS / TNS | FF setup | FF hold WNS / TNS |
 |---|---|---|---|---|
 | Placement | -195.4 ps / -324 ns | | | |
-| Clock tree, repaired | -304.0 ps / -522 ns | -52.0 ps / -17.5 ns | +115.4 ps | -44.8 ps / -27.0 ns |
-| Global routing | -333.6 ps / -643 ns | -53.4 ps / -10.7 ns | +120.0 ps | -47.8 ps / -28.4 ns |
-| Routed, extracted (flow's report) | -327.0 ps / -626 ns | -54.1 ps / -12.7 ns | +153.2 ps | -40.1 ps / -29.0 ns |
+| Clock tree, repaired | -302.3 ps / -516 ns | +3.0 ps | +115.4 ps | -1.5 ps / -0.002 ns |
+| Global routing, repaired | -337.6 ps / -639 ns | +14.4 ps | +121.7 ps | +3.2 ps |
+| Routed, extracted (flow's report) | -341.0 ps / -645 ns | +0.1 ps | +146.2 ps | -8.9 ps / -0.19 ns |
 
 Clock skew at the registers on extracted parasitics is 121.8 ps at SS and
 72.7 ps at FF, with a mean insertion delay of 329.9 ps and 195.2 ps; each
 SRAM is clocked on average 10.6 ps after the registers within 25 um of its
-clock pin at SS (`make clock-report`, run B6).
+clock pin at SS (`make clock-report`, run B7, the same tree as B6).
+
+Since B7, the clock gates that the tree builder leaves early are delayed
+against the free-running registers around them (`flow/clock_balance.tcl`,
+commit `59448a4`). With the retimed scheduler, run P8 took it through global
+routing: setup -259.7 ps after the tree and -290.0 ps at global routing
+(TNS -146 and -200 ns), no hold miss at either corner, no overflow
+(`runs/p8_scheduler_retiming.rst`). P8 has not been routed in detail.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, 12-probe keys | at least 562 Mpps | 563.2 Mpps | bench `workload` (run B6's sign-off) |
-| Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 438.6 Mpps (missed) | bench `mix` (run B6's sign-off) |
-| Rate, web traffic (shared port labels) | at least 562 Mpps | 562.5 Mpps | bench `repeat` (run B6's sign-off) |
+| Sustained rate, 12-probe keys | at least 562 Mpps | 563.2 Mpps | bench `workload` (run B7's sign-off; the same in CI on the head) |
+| Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 438.6 Mpps (missed) | bench `mix` (run B7's sign-off) |
+| Rate, web traffic (shared port labels) | at least 562 Mpps | 562.5 Mpps | bench `repeat` (run B7's sign-off) |
 | Probe round trip, every bank | at most 6 cycles, equal at every bank | 4 cycles at all 12 banks | bench `latency` |
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency` |
-| Setup at SS, placed | WNS no worse than -45 ps (5% of 889 ps) | -155.8 ps (missed; -195.4 ps in B6) | run B4 |
-| Setup at SS, routed | no violation | -327.0 ps, TNS -626.1 ns (missed) | run B6, `signoff` |
-| Hold, both modes | no violation | -54.1 ps SS, -45.9 ps TT, -40.1 ps FF (missed) | run B6, `signoff` |
-| SLVT share | at most 32% of cells | 14.5% | run B6 |
+| Setup at SS, placed | WNS no worse than -45 ps (5% of 889 ps) | -150.1 ps, TNS -76 ns (missed) | run P8 |
+| Setup at SS, routed | no violation | -341.0 ps, TNS -645.3 ns (missed) | run B7, `signoff` |
+| Hold, both modes | no violation | passes at SS; -5.6 ps TT, -8.9 ps FF (missed) | run B7, `signoff` |
+| SLVT share | at most 32% of cells | 14.5% (B7), 13.7% (P8) | runs B7, P8 |
 | Outline aspect | 1.29 to 1.31 | 1.306 | floorplan |
-| Utilization | 46% at RTL freeze | 45.9% (15,097 um2 of cells) | run B6 |
-| Cells | about 50,000 (estimate) | 103,682 after synthesis, 105,250 placed | run B6 |
-| Static IR drop | within 3% per rail | VSS 4.46% (missed), VDD within 3% | run B6, `signoff` |
-| Scan chains | at most 16, flushed | 16 chains, every one flushed | run B6, `make scan-sim` |
+| Utilization | 46% at RTL freeze | 46.0% (B7, 15,150 um2 of cells), 46.3% (P8) | runs B7, P8 |
+| Cells | about 50,000 (estimate) | 105,321 after synthesis, 107,569 placed | run P8 |
+| Static IR drop | within 3% per rail | VSS 4.47% (missed), VDD within 3% | run B7, `signoff` |
+| Scan chains | at most 16, flushed | 16 chains, every one flushed | run B7, `make scan-sim` |
 
 ## Done and open
 
@@ -121,52 +127,48 @@ Done: the specification (`doc/`), the reference model and the cycle-level
 scheduler model (`model/`), the full RTL (`rtl/`), a self-checking testbench
 with twelve runs (`tb/`, vectors in `tests/cases/`), the constraints by mode
 (`constraints/`), and the flow scripts from synthesis to GDS and the
-hand-off views (`flow/`, `Makefile`). Runs B4 and B6 took the frozen RTL
-through every stage to a routed, filled and streamed database with its
-views, and `signoff run` judged each with every group and both modes. The
-project's own checks pass on B6: floorplan and scan targets, IR feed
+hand-off views (`flow/`, `Makefile`). Runs B4, B6 and B7 took the frozen
+RTL through every stage to a routed, filled and streamed database with its
+views, and `signoff run` judged each with every group and both modes. B7's
+routing leaves 29 violations, and its DRC and LVS checks pass. The
+project's own checks pass on B7: floorplan and scan targets, IR feed
 points, clock skew and insertion (reported), the scan shift simulation
 through all 16 chains of the final netlist, and the four-state simulation
-of the synthesized and the final netlists. Since B6 the `rtl` check
-passes (17 of its 52,701 compare points on 20,000 random cycles rather
-than a proof) and so does `clocks` (port skew).
+of the synthesized and the final netlists.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup: placed WNS -155.8 ps (B4; -195.4 ps in B6) against -45 ps after
-  three placements with RTL changes for timing (P2, P3, P5), and -327.0 ps
-  routed in B6. The worst paths are the key slots' top-four merge
-  (`runs/p5_freeze_placement.rst`). On top of their logic depth, the clock
-  gates' branches reach their registers 80 to 104 ps ahead of the hub's
-  free-running registers, which adds that much to the merge paths and makes
-  the scan hops between the two miss hold (`runs/b4_worst_paths.txt`,
-  `runs/b6_worst_paths.txt`).
-- Output setup at `res_valid` misses by 77.5 ps at SS in B6, behind the port
-  buffer that the flow now inserts; not analysed yet.
-- Hold misses up to 54.1 ps in both modes, and slew on 780 pins at SS: hold
-  repair after the tree stops at its buffer cap, and the ECO stage that
-  repairs both on the routed wires (hold +8.5/+5.0 ps, 186 slew pins in its
-  own report) cannot route its changes yet: in a fresh session the router
-  routes the whole die again (`runs/b6_routed_eco.rst`).
-- 39 inputs meet only registers with no buffer in B6; `flow/port_buffers.tcl`
-  buffers them since. In CI's placement on commit `1637292` it buffered 702
-  ports (105,770 cells, WNS -195.4 ps, TNS -323.8 ns at SS); that placement
-  has not been routed or signed off.
-- Routing: the router left 5,832 violations after its two passes (B4:
-  10,049), most of them M2 end-of-line keep-out and M3 spacing against the
-  supply via stacks. They give the DRC misses and the 217 LVS shorts.
-- Static IR drop on VSS, 4.46% at bank 11's SRAM in the south-east corner,
+- Setup: placed WNS -150.1 ps (P8) against -45 ps after four placements
+  with RTL changes for timing (P2, P3, P5, P8), and -341.0 ps routed in B7
+  on the frozen RTL. P8's worst paths are the pool's pick of a probe for
+  each port, the core reset into the key queue and the pool's valid bits
+  into the admission order. B7's worst path is the merge that P8 retimes;
+  on top of its logic depth, the clock gates' branches reach their
+  registers up to 78 ps ahead of the hub's free-running registers.
+- Output setup at `res_valid` misses by 82.7 ps at SS in B7, from
+  `u_rst_core.stage[1]` through the port buffer; not analysed yet.
+- Hold misses up to 8.9 ps at FF and 5.6 ps at TT (64 and 15 endpoints),
+  and slew on 175 pins at SS, 42 at TT and 65 at FF, which the routes add
+  after the repairs on placement and global-route parasitics. The ECO stage
+  that would repair them on the routed wires cannot route its changes yet:
+  in a fresh session the router's first pass rips up and routes the whole
+  die again (`runs/b6_routed_eco.rst`).
+- Routing: the router left 29 metal spacing violations after its five
+  passes, on M1 in two spots of the hub and on M4 at SRAM pin edges.
+- Static IR drop on VSS, 4.47% at bank 11's SRAM in the south-east corner,
   32 um from the nearest VSS bump.
 - The 36/3-probe mix runs at 438.6 Mpps against 562; one design attempt.
 - The cell count is about twice the planned estimate, most of it in the
   scheduler's key slots (`runs/s1_first_synthesis.rst`).
-- A detailed routing run needs up to 38 GB, so it cannot share this
+- A detailed routing run needs up to 39 GB, so it cannot share this
   machine's 48 GB with a full sign-off run.
 
-Next: do the ECO's repair in the routing session, after the first detailed
-routing, so that the router changes only what the repair touched; balance
-the clock gates' branches against the free-running registers; take up the
-res_valid output path and the VSS drop in the south-east corner.
+Next: route P8 (the retimed scheduler with the clock gates' balance); make
+the ECO's routing work only on what the repair touched, for example by
+running the router's later, violation-only passes after an incremental
+route of the changed nets; spread the hub's logic, where the router's
+violations gather; take up the res_valid output path and the VSS drop in
+the south-east corner.
 
 ## Tools
 
