@@ -24,11 +24,12 @@ a failing test.
 
 One such change followed from the placed timing of runs B4 to B6: the
 scheduler's merge compares, the slot reads of the returns and the stage-2
-head's owners were moved a cycle ahead, with no change at the ports (the
-bench's figures are the same, byte for byte). Run P8 placed it on the freeze
+head's owners were moved a cycle ahead (commit `a28ca1f`), with no change
+at the ports (the bench's figures are the same, byte for byte). Run P8 placed it on the freeze
 outline at 46.3% utilization: WNS -150.1 ps and TNS -76 ns at SS, against
 -195.4 ps and -324 ns for the frozen RTL (`runs/p8_scheduler_retiming.rst`).
-The routed runs below are on the frozen RTL.
+The routed runs below are on the frozen RTL. `make signoff` on the head
+builds the retimed RTL, so B7 is rebuilt from a checkout of its own commit.
 
 The routed figures come from run B7, the flow of commit `77d4b18` on the
 frozen RTL: placed with 702 port buffers, clock trees built, slew repaired
