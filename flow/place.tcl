@@ -182,7 +182,15 @@ estimate_parasitics -placement
 puts "place: after design repair"
 report_worst_slack -max
 report_tns
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns 0 -max_passes $setup_repair_passes -skip_last_gasp
+# Repair every failing endpoint, not only the worst one
+# With -repair_tns 0 and 20 passes the repair worked on the worst endpoint
+# alone and left run P8 at -150.1 ps (TNS -76 ns, 1,412 endpoints). The same
+# placement repaired for all endpoints with 100 passes reached +0.0 ps in 87 s
+# (191 buffers, 728 cells resized, SLVT 13.7% -> 14.0%), and -3.3 ps after
+# legalization; the 10 ps margin covers that step.
+set place_setup_margin_ps 10
+set place_repair_passes 100
+repair_timing -setup -setup_margin $place_setup_margin_ps -repair_tns 100 -max_passes $place_repair_passes
 # Setup repair may take a port's buffer out again
 puts "place: [llength [buffer_ports_at_logic $port_buffer_cell]] ports buffered again after repair"
 
