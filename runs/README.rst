@@ -179,3 +179,13 @@ beside this file give the cause and fix of each run that decided something.
      - not run
      - 15,450 (placed)
      - :doc:`p8_scheduler_retiming`
+   * - P9
+     - 41b1af9 (repair at every failing endpoint)
+     - placement
+     - +4.6
+     - 0
+     - not run
+     - placer estimate only
+     - not run
+     - 15,483
+     - :doc:`p9_setup_repair`

@@ -10,7 +10,7 @@ around its hash-bank crossbar.
 
 ![Placed layout](runs/place.png)
 
-The picture is written by `make place` (`flow/image.tcl`) from run P8 on the
+The picture is written by `make place` (`flow/image.tcl`) from run P9 on the
 freeze outline: the 24 macros at the north, south and west edges, the
 scheduler's hub in the corridor, and the bank logic in the bank-pair
 channels.
@@ -28,6 +28,9 @@ head's owners were moved a cycle ahead (commit `a28ca1f`), with no change
 at the ports (the bench's figures are the same, byte for byte). Run P8 placed it on the freeze
 outline at 46.3% utilization: WNS -150.1 ps and TNS -76 ns at SS, against
 -195.4 ps and -324 ns for the frozen RTL (`runs/p8_scheduler_retiming.rst`).
+Run P9 placed the same RTL with the setup repair taking every failing
+endpoint rather than the worst one (commit `41b1af9`): WNS +4.6 ps and
+TNS 0 at SS, 107,850 cells, SLVT 13.5% (`runs/p9_setup_repair.rst`).
 The routed runs below are on the frozen RTL. `make signoff` on the head
 builds the retimed RTL, so B7 is rebuilt from a checkout of its own commit.
 
@@ -112,13 +115,13 @@ routing: setup -259.7 ps after the tree and -290.0 ps at global routing
 | Rate, web traffic (shared port labels) | at least 562 Mpps | 562.5 Mpps | bench `repeat` (run B7's sign-off) |
 | Probe round trip, every bank | at most 6 cycles, equal at every bank | 4 cycles at all 12 banks | bench `latency` |
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency` |
-| Setup at SS, placed | WNS no worse than -45 ps (5% of 889 ps) | -150.1 ps, TNS -76 ns (missed) | run P8 |
+| Setup at SS, placed | WNS no worse than -45 ps (5% of 889 ps) | +4.6 ps, TNS 0 | run P9 |
 | Setup at SS, routed | no violation | -341.0 ps, TNS -645.3 ns (missed) | run B7, `signoff` |
 | Hold, both modes | no violation | passes at SS; -5.6 ps TT, -8.9 ps FF (missed) | run B7, `signoff` |
-| SLVT share | at most 32% of cells | 14.5% (B7), 13.7% (P8) | runs B7, P8 |
+| SLVT share | at most 32% of cells | 14.5% (B7), 13.5% (P9) | runs B7, P9 |
 | Outline aspect | 1.29 to 1.31 | 1.306 | floorplan |
-| Utilization | 46% at RTL freeze | 46.0% (B7, 15,150 um2 of cells), 46.3% (P8) | runs B7, P8 |
-| Cells | about 50,000 (estimate) | 105,321 after synthesis, 107,569 placed | run P8 |
+| Utilization | 46% at RTL freeze | 46.0% (B7, 15,150 um2 of cells), 46.3% (P9, 15,483 um2) | runs B7, P9 |
+| Cells | about 50,000 (estimate) | 105,321 after synthesis, 107,850 placed | run P9 |
 | Static IR drop | within 3% per rail | VSS 4.47% (missed), VDD within 3% | run B7, `signoff` |
 | Scan chains | at most 16, flushed | 16 chains, every one flushed | run B7, `make scan-sim` |
 
@@ -139,13 +142,12 @@ of the synthesized and the final netlists.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup: placed WNS -150.1 ps (P8) against -45 ps after four placements
-  with RTL changes for timing (P2, P3, P5, P8), and -341.0 ps routed in B7
-  on the frozen RTL. P8's worst paths are the pool's pick of a probe for
-  each port, the core reset into the key queue and the pool's valid bits
-  into the admission order. B7's worst path is the merge that P8 retimes;
-  on top of its logic depth, the clock gates' branches reach their
-  registers up to 78 ps ahead of the hub's free-running registers.
+- Setup: -341.0 ps routed in B7 on the frozen RTL. B7's worst path is the
+  merge that P8 retimes; on top of its logic depth, the clock gates'
+  branches reach their registers up to 78 ps ahead of the hub's
+  free-running registers. B7's flow repaired setup after placement at the
+  worst endpoint only and skipped the repairs after the tree and at global
+  routing; run P9 repairs every failing endpoint at each of these stages.
 - Output setup at `res_valid` misses by 82.7 ps at SS in B7, from
   `u_rst_core.stage[1]` through the port buffer; not analysed yet.
 - Hold misses up to 8.9 ps at FF and 5.6 ps at TT (64 and 15 endpoints),
