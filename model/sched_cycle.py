@@ -299,7 +299,9 @@ class Scheduler:
             self.pool[probe.lane][self.pool[probe.lane].index(probe)] = None
             self.returns.append((t + 1 + 4 + 1, probe))
         self.probes_issued += len(taken)
-        for lane, slot_index, probe in emitted:
+        # Number the inserts of one cycle in entry order, as the age matrix
+        # takes the lower entry as older
+        for lane, slot_index, probe in sorted(emitted, key=lambda item: item[0]):
             self.pool[lane][slot_index] = probe
             self.lane_pointer[lane] = (slot_index + 1) % cfg.slots_per_lane
             self.inserted += 1
@@ -509,7 +511,7 @@ class Scheduler:
         return emitted
 
     def age(self, probe):
-        return (0 if probe.stage == STAGE2 else 1, probe.slot.order, probe.order)
+        return (0 if probe.stage == STAGE2 else 1, probe.order)
 
     def pick(self):
         # Oldest candidate per bank, the older of a lane's two bank winners,
