@@ -46,6 +46,10 @@ class Config:
         self.routing = "two"
         self.issue_gap = 2
         self.shortcuts = True
+        self.stage2_order = "admission"
+        self.slot_choice = "lowest"
+        self.stage1_keys = 1
+        self.stage2_keys = 1
         for name, value in changes.items():
             setattr(self, name, value)
 
@@ -88,30 +92,37 @@ def make_key(rng, addr_counts, port_counts, addr_hits, port_hits, proto_hit=True
     }
 
 
-def workload_uniform(rng):
+def workload_uniform(rng, index):
     return make_key(rng, (2, 2), (2, 2), 2, 2)
 
 
 WEB_PORTS = ((0x050, 0x1BB), (0x7D0, 0x7D1))
 
 
-def workload_web(rng):
+def workload_web(rng, index):
     return make_key(rng, (2, 2), (2, 2), 2, 2, port_labels=WEB_PORTS)
 
 
-def workload_mix(rng):
+def workload_mix(rng, index):
     if rng.random() < 9 / 33:
         return make_key(rng, (4, 4), (2, 2), 6, 4)
     return make_key(rng, (1, 1), (1, 1), 1, 1)
 
 
-def workload_repeat(rng, state={}):
+def workload_mix_spaced(rng, index):
+    # Place the full keys as the bench does, three in every eleven
+    if index % 11 in (0, 4, 8):
+        return make_key(rng, (4, 4), (2, 2), 16, 4)
+    return make_key(rng, (1, 1), (1, 1), 1, 1)
+
+
+def workload_repeat(rng, index, state={}):
     if "key" not in state:
         state["key"] = make_key(random.Random(7), (2, 2), (2, 2), 2, 2)
     return state["key"]
 
 
-def workload_random(rng):
+def workload_random(rng, index):
     addr_counts = (rng.randrange(0, 5), rng.randrange(0, 5))
     port_counts = (rng.randrange(0, 3), rng.randrange(0, 3))
     pairs = addr_counts[0] * addr_counts[1]
@@ -122,7 +133,7 @@ def workload_random(rng):
                     rng.random() < 0.9)
 
 
-def workload_idle_one_bank(rng):
+def workload_idle_one_bank(rng, index):
     # Search labels until the three probes of a 1+1+1 key share one bank
     while True:
         key = make_key(rng, (1, 1), (1, 1), 1, 1)
@@ -141,6 +152,7 @@ WORKLOADS = {
     "uniform12": ("distinct 12-probe keys (4+4+4)", workload_uniform),
     "web12": ("12-probe keys, same port labels", workload_web),
     "mix36_3": ("36-probe and 3-probe mix, mean 12", workload_mix),
+    "mix_spaced": ("the same mix, spaced as on the bench", workload_mix_spaced),
     "repeat": ("repeated key (whole follow)", workload_repeat),
     "random": ("random label counts", workload_random),
 }
@@ -149,7 +161,7 @@ WORKLOADS = {
 # Scheduler model
 
 class Probe:
-    __slots__ = ("stage", "kind", "key", "bank", "slot", "comb", "lane", "order")
+    __slots__ = ("stage", "kind", "key", "bank", "slot", "comb", "group", "lane", "order")
 
     def __init__(self, stage, kind, key, slot, comb, group):
         self.stage = stage
@@ -158,6 +170,7 @@ class Probe:
         self.bank = probe_bank(kind, key)
         self.slot = slot
         self.comb = comb
+        self.group = group
         self.lane = group * LANES
         self.order = 0
 
@@ -178,13 +191,20 @@ class KeySlot:
 
 
 class Generator:
-    def __init__(self, stage):
+    def __init__(self, stage, capacity):
         self.stage = stage
-        self.queues = [deque() for _ in range(3)]
-        self.slot = None
+        self.capacity = capacity
+        self.keys = []
 
-    def pending(self):
-        return any(self.queues)
+    def load(self, slot, queues):
+        if any(queues):
+            self.keys.append((slot, queues))
+
+    def remove(self, probe):
+        for slot, queues in self.keys:
+            if slot is probe.slot:
+                queues[probe.group].remove(probe)
+        self.keys = [(slot, queues) for slot, queues in self.keys if any(queues)]
 
 
 class Scheduler:
@@ -212,8 +232,9 @@ class Scheduler:
         self.admitted = 0
         self.recent = deque()
 
-        self.gen1 = Generator(STAGE1)
-        self.gen2 = Generator(STAGE2)
+        self.gen1 = Generator(STAGE1, cfg.stage1_keys)
+        self.gen2 = Generator(STAGE2, cfg.stage2_keys)
+        self.last_class = cfg.classes - 1
         self.pool = [[None] * cfg.slots_per_lane for _ in range(3 * LANES)]
         self.lane_pointer = [0] * (3 * LANES)
         self.inserted = 0
@@ -238,7 +259,8 @@ class Scheduler:
         # Key port
         transfer = None
         if self.key_ready and self.keys_sent < self.keys_total:
-            transfer = {"id": self.keys_sent, "labels": self.workload(self.rng), "sent": t + 1}
+            transfer = {"id": self.keys_sent, "labels": self.workload(self.rng, self.keys_sent),
+                        "sent": t + 1}
             self.keys_sent += 1
 
         # Key issue, one every two cycles
@@ -277,13 +299,20 @@ class Scheduler:
         if self.label_queue:
             admit = self.try_admit(self.label_queue[0], freed, retire_taken)
 
-        # Stage-2 load, in admission order
+        # Load stage 2 of the oldest waiting slot, or with out-of-order loads
+        # of the oldest one that can go. An owner's returns must be in too,
+        # which holds in admission order because the owner was admitted first.
         stage2_load = None
-        waiting = [slot for slot in self.slots if not slot.stage2_loaded]
-        if waiting:
-            slot = min(waiting, key=lambda item: item.order)
-            if slot.stage1_open == 0 and self.class_free(self.gen2, slot.index):
+        waiting = sorted((slot for slot in self.slots if not slot.stage2_loaded),
+                         key=lambda item: item.order)
+        if cfg.stage2_order == "admission":
+            waiting = waiting[:1]
+        for slot in waiting:
+            if (slot.stage1_open == 0 and slot.addr_owner.stage1_open == 0
+                    and slot.port_owner.stage1_open == 0
+                    and self.class_free(self.gen2, slot.index)):
                 stage2_load = slot
+                break
 
         taken = self.pick()
 
@@ -380,18 +409,15 @@ class Scheduler:
         return None
 
     def class_free(self, gen, index):
-        # A key may enter a generator when the generator emits its last probes
-        # this cycle and no probe of the key's write-port class is left in the
-        # pool of that stage, so that returns of one cycle meet one slot per
-        # class
+        # A key may enter a generator when fewer keys than the generator holds
+        # keep probes after this cycle, no key of its write-port class is in
+        # the generator, and no probe of its class is left in the pool of that
+        # stage, so that returns of one cycle meet one slot per class
         wanted = index % self.cfg.classes
-        for group in (0, 2):
-            lanes = range(group * LANES, (group + 1) * LANES)
-            if len(gen.queues[group]) > sum(self.free_slot(lane) is not None for lane in lanes):
-                return False
-        if any(self.free_slot(probe.lane) is None for probe in gen.queues[1]):
+        _, left = self.placements(gen)
+        if len(left) >= gen.capacity:
             return False
-        if gen.pending() and gen.slot.index % self.cfg.classes == wanted:
+        if any(slot.index % self.cfg.classes == wanted for slot, _ in gen.keys):
             return False
         for lane in self.group_lanes(gen.stage):
             for probe in self.pool[lane]:
@@ -421,10 +447,15 @@ class Scheduler:
         if whole is not None:
             return ("follow", labels, whole)
         used = set(slot.index for slot in self.slots if slot not in freed)
-        for index in range(self.cfg.key_slots):
-            if index not in used and self.class_free(self.gen1, index):
-                return ("probe", labels, addr_match, port_match, index)
-        return None
+        free = [index for index in range(self.cfg.key_slots)
+                if index not in used and self.class_free(self.gen1, index)]
+        if not free:
+            return None
+        if self.cfg.slot_choice == "rotate":
+            # Prefer the class after that of the last key given a slot
+            classes = self.cfg.classes
+            free.sort(key=lambda index: ((index - self.last_class - 1) % classes, index))
+        return ("probe", labels, addr_match, port_match, free[0])
 
     def finish_admit(self, admit):
         labels = admit[1]
@@ -438,6 +469,7 @@ class Scheduler:
             return
         _, _, addr_match, port_match, index = admit
         self.admitted += 1
+        self.last_class = index % self.cfg.classes
         slot = KeySlot(index, self.admitted, labels)
         self.slots.append(slot)
         if addr_match is not None:
@@ -457,7 +489,7 @@ class Scheduler:
             self.recent.pop()
 
     def load_stage1(self, slot):
-        self.gen1.slot = slot
+        queues = [deque() for _ in range(3)]
         parts = slot.key["labels"]
         src, dst = parts["addr"]
         psrc, pdst = parts["port"]
@@ -465,7 +497,7 @@ class Scheduler:
             for i in range(len(src)):
                 for j in range(len(dst)):
                     key = (src[i] << 24) | (dst[j] << 12)
-                    self.gen1.queues[0].append(Probe(STAGE1, 1, key, slot, 4 * i + j, 0))
+                    queues[0].append(Probe(STAGE1, 1, key, slot, 4 * i + j, 0))
                     slot.stage1_open += 1
         if slot.port_owner is slot:
             for i in range(len(psrc)):
@@ -473,11 +505,12 @@ class Scheduler:
                     key = (psrc[i] << 24) | (pdst[j] << 12)
                     probe = Probe(STAGE1, 2, key, slot, 2 * i + j, 1)
                     probe.lane = LANES + 2 * i + j
-                    self.gen1.queues[1].append(probe)
+                    queues[1].append(probe)
                     slot.stage1_open += 1
+        self.gen1.load(slot, queues)
 
     def load_stage2(self, slot):
-        self.gen2.slot = slot
+        queues = [deque() for _ in range(3)]
         slot.stage2_loaded = True
         proto_hit, proto = slot.key["labels"]["proto"]
         kept = slot.addr_owner.top
@@ -487,28 +520,45 @@ class Scheduler:
         for _, _, pair_label in kept:
             for port_label in port_hits:
                 key = (pair_label << 24) | (port_label << 12) | proto
-                self.gen2.queues[2].append(Probe(STAGE2, 3, key, slot, 0, 2))
+                queues[2].append(Probe(STAGE2, 3, key, slot, 0, 2))
                 slot.stage2_open += 1
+        self.gen2.load(slot, queues)
+
+    def placements(self, gen):
+        # Each key in the generator, oldest first, writes its next probes into
+        # lanes that have a free level and take no other probe this cycle.
+        # Address and final probes go in lane order, and a port-pair probe
+        # waits for the lane of its combination number.
+        placed = []
+        used = set()
+        left = []
+        for slot, queues in gen.keys:
+            waiting = 0
+            for probe in queues[1]:
+                level = self.free_slot(probe.lane)
+                if probe.lane in used or level is None:
+                    waiting += 1
+                else:
+                    used.add(probe.lane)
+                    placed.append((probe.lane, level, probe))
+            for group in (0, 2):
+                queue = list(queues[group])
+                for lane in range(group * LANES, (group + 1) * LANES):
+                    level = self.free_slot(lane)
+                    if queue and lane not in used and level is not None:
+                        used.add(lane)
+                        placed.append((lane, level, queue.pop(0)))
+                waiting += len(queue)
+            if waiting:
+                left.append(slot)
+        return placed, left
 
     def emit(self, gen):
-        # Address and final groups write their next probes into those of
-        # their lanes that have a free slot, in lane order. A port-pair probe
-        # waits for the lane of its combination number.
-        emitted = []
-        for probe in list(gen.queues[1]):
-            slot_index = self.free_slot(probe.lane)
-            if slot_index is not None:
-                gen.queues[1].remove(probe)
-                emitted.append((probe.lane, slot_index, probe))
-        for group in (0, 2):
-            queue = gen.queues[group]
-            for lane in range(group * LANES, (group + 1) * LANES):
-                slot_index = self.free_slot(lane)
-                if queue and slot_index is not None:
-                    probe = queue.popleft()
-                    probe.lane = lane
-                    emitted.append((lane, slot_index, probe))
-        return emitted
+        placed, _ = self.placements(gen)
+        for lane, _, probe in placed:
+            probe.lane = lane
+            gen.remove(probe)
+        return placed
 
     def age(self, probe):
         return (0 if probe.stage == STAGE2 else 1, probe.order)
@@ -623,11 +673,40 @@ def print_table(rows):
               f"{row['latency']:>7.1f}")
 
 
+VARIANTS = [
+    ("design point", {}),
+    ("out-of-order stage-2 loads", {"stage2_order": "ready"}),
+    ("rotating slot classes", {"slot_choice": "rotate"}),
+    ("two keys in the stage-1 generator", {"stage1_keys": 2}),
+    ("two keys in each generator", {"stage1_keys": 2, "stage2_keys": 2}),
+    ("all three", {"stage2_order": "ready", "slot_choice": "rotate",
+                   "stage1_keys": 2, "stage2_keys": 2}),
+    ("all three, 16 slots, pool 36", {"stage2_order": "ready", "slot_choice": "rotate",
+                                      "stage1_keys": 2, "stage2_keys": 2,
+                                      "key_slots": 16, "slots_per_lane": 3}),
+]
+
+
+def print_variants(keys):
+    for label, changes in VARIANTS:
+        print(f"{label}:", flush=True)
+        print_table([run(Config(**changes), name, keys, quiet=True) for name in WORKLOADS])
+        print()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--keys", type=int, default=4000)
     parser.add_argument("--sweep", action="store_true", help="also print the sizing sweep")
+    parser.add_argument("--variants", action="store_true",
+                        help="print every workload for the scheduling variants")
     args = parser.parse_args()
+
+    if args.variants:
+        print(f"Scheduling variants, {args.keys} keys a workload")
+        print()
+        print_variants(args.keys)
+        return
 
     cfg = Config()
     print(f"Design point: {cfg.contexts} contexts, {cfg.key_slots} key slots, "
@@ -660,6 +739,8 @@ def main():
             ("2 write ports a stage", {"classes": 2}),
             ("6 write ports a stage", {"classes": 6}),
             ("shortcuts off", {"shortcuts": False}),
+            ("out-of-order stage-2 loads", {"stage2_order": "ready"}),
+            ("two keys a generator", {"stage1_keys": 2, "stage2_keys": 2}),
         ]
         names = list(WORKLOADS)
         print(f"{'variant':<30}" + "".join(f"{name:>11}" for name in names) + f"{'ctx peak':>10}")
