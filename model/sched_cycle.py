@@ -188,6 +188,8 @@ class KeySlot:
         self.stage2_loaded = False
         self.stage2_open = 0
         self.busy = True
+        self.stage1_probes = 0
+        self.times = {}
 
 
 class Generator:
@@ -245,6 +247,7 @@ class Scheduler:
         self.retired = []
         self.follows = 0
         self.probes_issued = 0
+        self.history = []
 
     # Pool wiring: lane l slot s asks first for port (l + 4 s) mod 8, and port
     # lanes are shifted by four, so that each port serves one slot of every
@@ -471,7 +474,9 @@ class Scheduler:
         self.admitted += 1
         self.last_class = index % self.cfg.classes
         slot = KeySlot(index, self.admitted, labels)
+        slot.times["admitted"] = self.cycle
         self.slots.append(slot)
+        self.history.append(slot)
         if addr_match is not None:
             slot.addr_owner = addr_match["addr_owner"]
         if port_match is not None:
@@ -507,11 +512,13 @@ class Scheduler:
                     probe.lane = LANES + 2 * i + j
                     queues[1].append(probe)
                     slot.stage1_open += 1
+        slot.stage1_probes = slot.stage1_open
         self.gen1.load(slot, queues)
 
     def load_stage2(self, slot):
         queues = [deque() for _ in range(3)]
         slot.stage2_loaded = True
+        slot.times["loaded2"] = self.cycle
         proto_hit, proto = slot.key["labels"]["proto"]
         kept = slot.addr_owner.top
         port_hits = [slot.port_owner.port_hits[c] for c in sorted(slot.port_owner.port_hits)]
@@ -554,7 +561,10 @@ class Scheduler:
         return placed, left
 
     def emit(self, gen):
-        placed, _ = self.placements(gen)
+        placed, left = self.placements(gen)
+        for slot, _ in gen.keys:
+            if slot not in left:
+                slot.times[f"placed{gen.stage}"] = self.cycle
         for lane, _, probe in placed:
             probe.lane = lane
             gen.remove(probe)
@@ -626,7 +636,9 @@ class Scheduler:
             if probe.comb in labels["port_hits"]:
                 slot.port_hits[probe.comb] = labels["port_hits"][probe.comb]
             slot.stage1_open -= 1
-        else:
+        if probe.stage == STAGE1 and slot.stage1_open == 0:
+            slot.times["returned1"] = self.cycle
+        if probe.stage == STAGE2:
             slot.stage2_open -= 1
 
 
@@ -651,7 +663,32 @@ def run(cfg, name, keys, warmup=200, quiet=False, res_ready_pattern=None):
         "ctx_peak": sched.ctx_peak, "slots_peak": sched.slots_peak,
         "latency": latency, "follows": sched.follows,
         "probes_per_key": sched.probes_issued / keys,
+        "history": sched.history[warmup:],
     }
+
+
+PHASES = [
+    ("admitted", "placed1", "admission to stage 1 placed"),
+    ("placed1", "returned1", "placed to stage 1 returned"),
+    ("returned1", "loaded2", "returned to stage-2 load"),
+    ("loaded2", "placed2", "load to stage 2 placed"),
+]
+
+
+def print_phases(keys):
+    # Mean cycles between the steps of a key slot in the 36/3 mix, for the
+    # keys that issue probes at both stages
+    print(f"{'variant':<34}{'probes':>7}" + "".join(f"{title:>30}" for _, _, title in PHASES))
+    for label, changes in VARIANTS[:5]:
+        result = run(Config(**changes), "mix36_3", keys, quiet=True)
+        for probes in (20, 2):
+            slots = [slot for slot in result["history"] if slot.stage1_probes == probes
+                     and all(name in slot.times for name, _, _ in PHASES)
+                     and "placed2" in slot.times]
+            means = [sum(slot.times[end] - slot.times[start] for slot in slots) / len(slots)
+                     for start, end, _ in PHASES]
+            print(f"{label:<34}{probes:>7}" + "".join(f"{mean:>30.1f}" for mean in means),
+                  flush=True)
 
 
 def idle_latency(cfg):
@@ -700,7 +737,13 @@ def main():
     parser.add_argument("--sweep", action="store_true", help="also print the sizing sweep")
     parser.add_argument("--variants", action="store_true",
                         help="print every workload for the scheduling variants")
+    parser.add_argument("--phases", action="store_true",
+                        help="print the mean time of each step of a key slot in the 36/3 mix")
     args = parser.parse_args()
+
+    if args.phases:
+        print_phases(args.keys)
+        return
 
     if args.variants:
         print(f"Scheduling variants, {args.keys} keys a workload")
