@@ -84,11 +84,14 @@ The scheduler's sizes were set by its cycle model (``python3
 model/sched_cycle.py --keys 4000 --sweep``) before the RTL, and are given with
 its rates in :doc:`scheduler`: 24 contexts, 12 key slots, a pool of 24
 candidates in 12 lanes of two, and four context write ports a stage. The
-model gives 0.483 keys a cycle (543 Mpps) for distinct random 12-probe keys,
-0.500 for web traffic and repeated keys, and 0.362 (408 Mpps) for the 36/3
+model gives 0.481 keys a cycle (541 Mpps) for distinct random 12-probe keys,
+0.500 for web traffic and repeated keys, and 0.365 (410 Mpps) for the 36/3
 mix. On the frozen RTL the testbench's workload keys run at 563.2 Mpps, and its
 36/3 mix at 438.6 Mpps, short of the 562 Mpps that the requirements ask for
-while keys average 12 probes.
+while keys average 12 probes. Out-of-order stage-2 loads, the second attempt
+at the mix, gain only 0.002 keys a cycle in the model and were not built. The
+mix loses its time in the four probe lanes of each stage, which a key with
+full label sets keeps busy for about five cycles at each stage.
 
 Memories
 --------

@@ -145,7 +145,7 @@ registers. This edge is edge 0 of the four-cycle round trip. A port thus
 selects from six entries. The arbiter grants stay one-hot up to the data
 select, and each lane's level is selected in parallel with the arbitration.
 A full 24:1 crossbar to the ports would raise the rate with 12-probe keys
-from 0.484 to 0.499 keys a cycle, at about 5,000 more cells and a pick path
+from 0.480 to 0.498 keys a cycle, at about 5,000 more cells and a pick path
 too long for one cycle, so it was not taken.
 
 Return combining
@@ -193,7 +193,7 @@ key slot on each write port. No return can be lost for want of a write port.
 This limit was chosen over letting every slot accept every port. A top-four
 merge for each of 12 slots would cost about 12,000 cells, while four merges
 cost about 4,000 and lose no rate (see `Sizing`_). With only two write ports
-a stage, the rate with 12-probe keys falls to 0.379.
+a stage, the rate with 12-probe keys falls to 0.378.
 
 Completion and retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,8 +317,8 @@ peak occupancy.
      - Peak contexts
      - Peak key slots
    * - Distinct 12-probe keys (4+4+4)
-     - 0.483
-     - 543
+     - 0.481
+     - 541
      - 12.00
      - 21
      - 12
@@ -329,10 +329,16 @@ peak occupancy.
      - 20
      - 12
    * - 36-probe and 3-probe mix, mean 12
-     - 0.362
-     - 408
+     - 0.365
+     - 410
      - 12.07
-     - 23
+     - 22
+     - 12
+   * - The same mix, three full keys in every eleven
+     - 0.383
+     - 431
+     - 12.00
+     - 22
      - 12
    * - Repeated key (whole follow)
      - 0.500
@@ -341,11 +347,15 @@ peak occupancy.
      - 16
      - 1
    * - Random label counts
-     - 0.494
-     - 555
+     - 0.495
+     - 557
      - 5.68
      - 21
      - 12
+
+In the random mix the full keys arrive in runs and alone by chance. The
+second mix places them as the bench's ``mix`` run does, three in every eleven
+keys, and comes within 0.01 keys a cycle of the bench's 438.6 Mpps.
 
 .. list-table:: Sensitivity (keys a cycle)
    :header-rows: 1
@@ -355,68 +365,195 @@ peak occupancy.
      - Web
      - 36/3 mix
    * - Design point
-     - 0.484
+     - 0.480
      - 0.499
-     - 0.356
+     - 0.359
    * - 16 contexts
-     - 0.443
+     - 0.447
      - 0.471
-     - 0.344
+     - 0.348
    * - 8 key slots
      - 0.365
      - 0.346
-     - 0.293
+     - 0.294
    * - 16 key slots
-     - 0.493
+     - 0.490
      - 0.500
-     - 0.369
+     - 0.371
    * - Label queue of 6
      - 0.478
      - 0.497
-     - 0.352
-   * - Pool of 12 (one level a lane)
-     - 0.372
-     - 0.431
-     - 0.253
-   * - Pool of 36 (three levels a lane)
-     - 0.494
-     - 0.500
-     - 0.373
-   * - First-choice port only
-     - 0.426
-     - 0.495
-     - 0.321
-   * - Any port (full crossbar)
-     - 0.499
-     - 0.500
-     - 0.376
-   * - Two write ports a stage
-     - 0.379
-     - 0.462
-     - 0.307
-   * - Shortcuts off
-     - 0.484
-     - 0.476
      - 0.356
+   * - Pool of 12 (one level a lane)
+     - 0.367
+     - 0.431
+     - 0.256
+   * - Pool of 36 (three levels a lane)
+     - 0.492
+     - 0.500
+     - 0.375
+   * - First-choice port only
+     - 0.423
+     - 0.495
+     - 0.323
+   * - Any port (full crossbar)
+     - 0.498
+     - 0.500
+     - 0.381
+   * - Two write ports a stage
+     - 0.378
+     - 0.462
+     - 0.311
+   * - Shortcuts off
+     - 0.480
+     - 0.471
+     - 0.359
 
-The model kept 24 contexts, since 16 lose 8% with 12-probe keys. The planned
+The model kept 24 contexts, since 16 lose 7% with 12-probe keys. The planned
 pool of 16 candidates does not reach the rate in this lane structure, so the
 pool has 24 entries. A key spends about 43 cycles from transfer to result
 under load, and the contexts never fill at the design point.
 
+Scheduling variants
+~~~~~~~~~~~~~~~~~~~
+
+The model also carries three changes to the way keys move through the
+scheduler, as options of its configuration. None of them is in the RTL. To
+print every workload for each of them, run ``python3 model/sched_cycle.py
+--keys 4000 --variants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Change
+   * - ``stage2_order = "ready"``
+     - Stage 2 is loaded for the oldest waiting slot whose own stage-1
+       returns and those of its owners are in and whose class is free, not
+       only for the head of the admission order.
+   * - ``slot_choice = "rotate"``
+     - Admission prefers the free slot of the class after that of the last
+       admitted key, not the lowest free slot.
+   * - ``stage1_keys = 2``, ``stage2_keys = 2``
+     - A generator holds a second key of another class, which places its
+       probes in the lanes that the first key leaves free in that cycle.
+
+The model makes the out-of-order choice in the cycle of the load, with the
+pool's classes of that cycle. A choice registered a cycle ahead, as the RTL
+would need, can do no better. Results still leave in key order in every
+variant, because contexts retire in allocation order. The rates below are in
+keys a cycle, and the peaks are those of the 36/3 mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - 12-probe
+     - Web
+     - 36/3 mix
+     - Spaced mix
+     - Repeated
+     - Random
+     - Peak contexts
+     - Peak slots
+   * - Design point
+     - 0.481
+     - 0.500
+     - 0.365
+     - 0.383
+     - 0.500
+     - 0.495
+     - 22
+     - 12
+   * - Out-of-order stage-2 loads
+     - 0.481
+     - 0.500
+     - 0.367
+     - 0.387
+     - 0.500
+     - 0.495
+     - 23
+     - 12
+   * - Rotating slot classes
+     - 0.484
+     - 0.500
+     - 0.366
+     - 0.387
+     - 0.500
+     - 0.495
+     - 24
+     - 12
+   * - Two keys in the stage-1 generator
+     - 0.487
+     - 0.500
+     - 0.377
+     - 0.407
+     - 0.500
+     - 0.499
+     - 23
+     - 12
+   * - Two keys in each generator
+     - 0.488
+     - 0.500
+     - 0.379
+     - 0.412
+     - 0.500
+     - 0.499
+     - 24
+     - 12
+   * - All three
+     - 0.490
+     - 0.500
+     - 0.385
+     - 0.416
+     - 0.500
+     - 0.499
+     - 24
+     - 12
+   * - All three, 16 key slots, pool of 36
+     - 0.500
+     - 0.500
+     - 0.422
+     - 0.449
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+
+Out-of-order loads gain 0.002 on the mix. To see where the mix loses, run the
+model with ``--phases``, which prints the mean time between the steps of a key
+slot. A 3-probe key waits 3.8 cycles from its last stage-1 return to its stage-2
+load in admission order, and still 3.4 out of order. It then waits for the
+stage-2 generator itself, which a full key holds for 4.6 cycles while its 16
+final probes pass the four final lanes. The larger loss is at stage 1. A full
+key takes 5.8 cycles to place its stage-1 probes, against the 4 that its 16
+address pairs need in four lanes, because each lane issues at most one probe a
+cycle and final probes are older on every bank. No key is admitted while it
+does so. A second key in the stage-1 generator lets the short keys in, but
+their probes meet the full key's in the same lanes, so the full key then takes
+7.2 cycles and the mix gains only 0.012.
+
 Open items
 ~~~~~~~~~~
 
-Two targets are not met. With distinct 12-probe keys the scheduler reaches
-0.483 keys a cycle (543 Mpps against 562), because its capacity with these
-keys is 0.485 and the key queue cannot start keys faster than one every two
-cycles to make up lost slots. Sixteen key slots with a 36-entry pool would
-close most of the gap, at roughly 2,500 more cells. The 36/3 mix reaches
-only 0.36 keys a cycle (408 Mpps), even with a full crossbar, because a
-36-probe key holds its write-port class for at least four cycles of address
-pairs and then its stage 2 waits for its last stage-1 return, while later
-keys wait behind it for their stage-2 loads. Out-of-order stage-2 loads are
-the next step to study for this case.
+Two targets are not met in the model. With distinct 12-probe keys the
+scheduler reaches 0.481 keys a cycle (541 Mpps against 562), because its
+capacity with these keys is 0.479 and the key queue cannot start keys faster
+than one every two cycles to make up lost slots. Sixteen key slots with a
+36-entry pool would close the gap (0.500), at roughly 2,500 more cells, and
+raise the 36/3 mix to 0.404. The bench's own 12-probe keys run at 563.2 Mpps.
+
+The 36/3 mix reaches 0.365 keys a cycle (410 Mpps), and 0.383 with the full
+keys spaced as on the bench, which measures 438.6 Mpps. Keys offered every
+cycle give the same rate, so the key queue is not the limit. Out-of-order
+stage-2 loads were the second design attempt for this case and were not taken
+into the RTL, since they gain 0.002 (see `Scheduling variants`_). Every
+variant with the present four lanes a stage and 12 key slots stays below
+0.39, and all of them together with 16 slots and a 36-entry pool reach 0.422.
+The time is lost in the four lanes of each stage, which a full key keeps busy
+for about five cycles at stage 1 and again at stage 2, not in the order of
+the stage-2 loads. More lanes a stage would also need wider top-four merges,
+and the model does not cover them yet.
 
 Size
 ----
