@@ -683,8 +683,8 @@ def print_phases(keys):
         result = run(Config(**changes), "mix36_3", keys, quiet=True)
         for probes in (20, 2):
             slots = [slot for slot in result["history"] if slot.stage1_probes == probes
-                     and all(name in slot.times for name, _, _ in PHASES)
-                     and "placed2" in slot.times]
+                     and all(start in slot.times and end in slot.times
+                             for start, end, _ in PHASES)]
             means = [sum(slot.times[end] - slot.times[start] for slot in slots) / len(slots)
                      for start, end, _ in PHASES]
             print(f"{label:<34}{probes:>7}" + "".join(f"{mean:>30.1f}" for mean in means),
