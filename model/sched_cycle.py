@@ -6,8 +6,7 @@ import random
 from collections import deque
 
 BANKS = 12
-PORTS = 8
-LANES = 4
+PORT_PAIR_LANES = 4
 CLOCK_MHZ = 1125
 
 H3 = [
@@ -41,9 +40,12 @@ class Config:
         self.key_slots = 12
         self.label_queue = 8
         self.engine_latency = 7
+        self.address_lanes = 4
+        self.final_lanes = 4
         self.slots_per_lane = 2
+        self.ports = 8
+        self.port_reach = 2
         self.classes = 4
-        self.routing = "two"
         self.issue_gap = 2
         self.shortcuts = True
         self.stage2_order = "admission"
@@ -53,8 +55,17 @@ class Config:
         for name, value in changes.items():
             setattr(self, name, value)
 
+    def lane_groups(self):
+        address = self.address_lanes
+        final_start = address + PORT_PAIR_LANES
+        return (range(0, address), range(address, final_start),
+                range(final_start, final_start + self.final_lanes))
+
+    def lane_count(self):
+        return self.address_lanes + PORT_PAIR_LANES + self.final_lanes
+
     def pool_size(self):
-        return 3 * LANES * self.slots_per_lane
+        return self.lane_count() * self.slots_per_lane
 
 
 # Workloads: each key is a dict of label sets, pair hits and protocol
@@ -171,7 +182,7 @@ class Probe:
         self.slot = slot
         self.comb = comb
         self.group = group
-        self.lane = group * LANES
+        self.lane = None
         self.order = 0
 
 
@@ -237,8 +248,8 @@ class Scheduler:
         self.gen1 = Generator(STAGE1, cfg.stage1_keys)
         self.gen2 = Generator(STAGE2, cfg.stage2_keys)
         self.last_class = cfg.classes - 1
-        self.pool = [[None] * cfg.slots_per_lane for _ in range(3 * LANES)]
-        self.lane_pointer = [0] * (3 * LANES)
+        self.pool = [[None] * cfg.slots_per_lane for _ in range(cfg.lane_count())]
+        self.lane_pointer = [0] * cfg.lane_count()
         self.inserted = 0
 
         self.returns = deque()
@@ -249,11 +260,18 @@ class Scheduler:
         self.probes_issued = 0
         self.history = []
 
-    # Pool wiring: lane l slot s asks first for port (l + 4 s) mod 8, and port
-    # lanes are shifted by four, so that each port serves one slot of every
-    # group at each slot level.
+    # Pool wiring: the ports form rows of equal length, one for each port that
+    # a lane reaches and at least two. Lane l takes column l mod (row length),
+    # and level s asks first in row s, so the two levels of a lane start on
+    # different ports.
+    def port_stride(self):
+        rows = max(self.cfg.port_reach, 2)
+        assert self.cfg.ports % rows == 0, "ports must split into equal rows"
+        return self.cfg.ports // rows
+
     def port_of(self, lane, slot_index):
-        return (lane + 4 * slot_index + (4 if LANES <= lane < 2 * LANES else 0)) % PORTS
+        stride = self.port_stride()
+        return (lane % stride + slot_index * stride) % self.cfg.ports
 
     def step(self):
         cfg = self.cfg
@@ -401,7 +419,8 @@ class Scheduler:
         return self.res_ready_pattern is None or self.res_ready_pattern(t)
 
     def group_lanes(self, stage):
-        return range(0, 2 * LANES) if stage == STAGE1 else range(2 * LANES, 3 * LANES)
+        address, _, final = self.cfg.lane_groups()
+        return range(0, final.start) if stage == STAGE1 else final
 
     def free_slot(self, lane):
         count = self.cfg.slots_per_lane
@@ -509,7 +528,7 @@ class Scheduler:
                 for j in range(len(pdst)):
                     key = (psrc[i] << 24) | (pdst[j] << 12)
                     probe = Probe(STAGE1, 2, key, slot, 2 * i + j, 1)
-                    probe.lane = LANES + 2 * i + j
+                    probe.lane = self.cfg.lane_groups()[1][2 * i + j]
                     queues[1].append(probe)
                     slot.stage1_open += 1
         slot.stage1_probes = slot.stage1_open
@@ -550,7 +569,7 @@ class Scheduler:
                     placed.append((probe.lane, level, probe))
             for group in (0, 2):
                 queue = list(queues[group])
-                for lane in range(group * LANES, (group + 1) * LANES):
+                for lane in self.cfg.lane_groups()[group]:
                     level = self.free_slot(lane)
                     if queue and lane not in used and level is not None:
                         used.add(lane)
@@ -574,11 +593,11 @@ class Scheduler:
         return (0 if probe.stage == STAGE2 else 1, probe.order)
 
     def pick(self):
-        # Oldest candidate per bank, the older of a lane's two bank winners,
-        # then each winner's first-choice port, then its second choice if no
-        # winner asked for that port first
+        # Oldest candidate per bank, the older of a lane's bank winners, then
+        # each winner's first-choice port, then its next choice if no winner
+        # took that port in an earlier round
         candidates = []
-        for lane in range(3 * LANES):
+        for lane in range(self.cfg.lane_count()):
             for slot_index, probe in enumerate(self.pool[lane]):
                 if probe is not None:
                     candidates.append((self.age(probe), lane, slot_index, probe))
@@ -588,28 +607,25 @@ class Scheduler:
             if bank not in bank_winner or entry[0] < bank_winner[bank][0]:
                 bank_winner[bank] = entry
         ranked = sorted(bank_winner.values(), key=lambda entry: entry[0])
-        if self.cfg.routing == "any":
-            return [entry[3] for entry in ranked[:PORTS]]
+        if self.cfg.port_reach == "all":
+            return [entry[3] for entry in ranked[:self.cfg.ports]]
         lane_winner = {}
         for entry in ranked:
             if entry[1] not in lane_winner:
                 lane_winner[entry[1]] = entry
-        ranked = sorted(lane_winner.values(), key=lambda entry: entry[0])
-        first = {}
-        for entry in ranked:
-            port = self.port_of(entry[1], entry[2])
-            if port not in first:
-                first[port] = entry
-        second = {}
-        if self.cfg.routing == "two":
-            chosen = set(id(entry) for entry in first.values())
-            for entry in ranked:
-                if id(entry) in chosen:
-                    continue
-                port = (self.port_of(entry[1], entry[2]) + 4) % PORTS
-                if port not in first and port not in second:
-                    second[port] = entry
-        return [entry[3] for entry in list(first.values()) + list(second.values())]
+        waiting = sorted(lane_winner.values(), key=lambda entry: entry[0])
+        stride = self.port_stride()
+        granted = {}
+        for round_index in range(self.cfg.port_reach):
+            left = []
+            for entry in waiting:
+                port = (self.port_of(entry[1], entry[2]) + round_index * stride) % self.cfg.ports
+                if port in granted:
+                    left.append(entry)
+                else:
+                    granted[port] = entry
+            waiting = left
+        return [entry[3] for entry in granted.values()]
 
     def check_write_ports(self, combine):
         # Returns of one cycle meet at most one slot per write-port class
@@ -618,7 +634,7 @@ class Scheduler:
             cls = (probe.stage, probe.slot.index % self.cfg.classes)
             groups.setdefault(cls, set()).add(id(probe.slot))
         assert all(len(slots) == 1 for slots in groups.values()), "write port conflict"
-        if self.cfg.routing != "any":
+        if self.cfg.port_reach != "all":
             lanes = [probe.lane for probe in combine]
             assert len(lanes) == len(set(lanes)), "a lane returned twice in one cycle"
 
@@ -753,7 +769,7 @@ def main():
 
     cfg = Config()
     print(f"Design point: {cfg.contexts} contexts, {cfg.key_slots} key slots, "
-          f"label queue {cfg.label_queue}, pool {cfg.pool_size()} slots on {PORTS} ports, "
+          f"label queue {cfg.label_queue}, pool {cfg.pool_size()} slots on {cfg.ports} ports, "
           f"{cfg.classes} write ports a stage, engine latency {cfg.engine_latency}")
     rows = []
     for name in WORKLOADS:
@@ -777,8 +793,8 @@ def main():
             ("label queue 6", {"label_queue": 6}),
             ("pool 12 (one slot a lane)", {"slots_per_lane": 1}),
             ("pool 36 (three slots a lane)", {"slots_per_lane": 3}),
-            ("first-choice port only", {"routing": "fixed"}),
-            ("any port (full crossbar)", {"routing": "any"}),
+            ("first-choice port only", {"port_reach": 1}),
+            ("any port (full crossbar)", {"port_reach": "all"}),
             ("2 write ports a stage", {"classes": 2}),
             ("6 write ports a stage", {"classes": 6}),
             ("shortcuts off", {"shortcuts": False}),
