@@ -52,7 +52,10 @@ class Config:
         self.slot_choice = "lowest"
         self.stage1_keys = 1
         self.stage2_keys = 1
+        self.issue_delay = 0
         for name, value in changes.items():
+            if not hasattr(self, name):
+                raise ValueError(f"no configuration option {name}")
             setattr(self, name, value)
 
     def lane_groups(self):
@@ -347,7 +350,7 @@ class Scheduler:
         # Edge
         for probe in taken:
             self.pool[probe.lane][self.pool[probe.lane].index(probe)] = None
-            self.returns.append((t + 1 + 4 + 1, probe))
+            self.returns.append((t + 1 + cfg.issue_delay + 4 + 1, probe))
         self.probes_issued += len(taken)
         # Number the inserts of one cycle in entry order, as the age matrix
         # takes the lower entry as older
@@ -740,6 +743,48 @@ VARIANTS = [
 ]
 
 
+def stage_point(lanes, ports, slots, reach=2, **changes):
+    return dict(address_lanes=lanes, final_lanes=lanes, ports=ports, key_slots=slots,
+                port_reach=reach, **changes)
+
+
+LARGE_POOL = {"slots_per_lane": 3, "contexts": 32, "label_queue": 12}
+
+STAGE_POINTS = [
+    ("design point", {}),
+    ("6 lanes, 8 ports, 12 slots", stage_point(6, 8, 12)),
+    ("6 lanes, 8 ports, 16 slots", stage_point(6, 8, 16)),
+    ("6 lanes, 10 ports, 12 slots", stage_point(6, 10, 12)),
+    ("6 lanes, 10 ports, 16 slots", stage_point(6, 10, 16)),
+    ("8 lanes, 8 ports, 12 slots", stage_point(8, 8, 12)),
+    ("8 lanes, 8 ports, 16 slots", stage_point(8, 8, 16)),
+    ("8 lanes, 10 ports, 12 slots", stage_point(8, 10, 12)),
+    ("8 lanes, 10 ports, 16 slots", stage_point(8, 10, 16)),
+    ("6 lanes, 8 ports, 16 slots, any port", stage_point(6, 8, 16, "all")),
+    ("8 lanes, 8 ports, 16 slots, any port", stage_point(8, 8, 16, "all")),
+    ("8 lanes, 10 ports, 16 slots, any port", stage_point(8, 10, 16, "all")),
+    ("the same, pick over two cycles", stage_point(8, 10, 16, "all", issue_delay=1)),
+    ("8 lanes, 10 ports, 24 slots, any port, pool 60",
+     stage_point(8, 10, 24, "all", **LARGE_POOL)),
+    ("the same, pick over two cycles",
+     stage_point(8, 10, 24, "all", issue_delay=1, **LARGE_POOL)),
+]
+
+
+def print_stages(keys, points):
+    # One row a point, with the peaks of the 36/3 mix
+    names = list(WORKLOADS)
+    print(f"{'point':<48}" + "".join(f"{name:>11}" for name in names)
+          + f"{'mix Mpps':>9}{'pool':>5}{'ctx peak':>9}{'slot peak':>10}")
+    for label, changes in points:
+        cfg = Config(**changes)
+        results = {name: run(cfg, name, keys, quiet=True) for name in names}
+        mix = results["mix36_3"]
+        print(f"{label:<48}" + "".join(f"{results[name]['rate']:>11.3f}" for name in names)
+              + f"{mix['mpps']:>9.0f}{cfg.pool_size():>5}{mix['ctx_peak']:>9}"
+              + f"{mix['slots_peak']:>10}", flush=True)
+
+
 def print_variants(keys):
     for label, changes in VARIANTS:
         print(f"{label}:", flush=True)
@@ -755,7 +800,15 @@ def main():
                         help="print every workload for the scheduling variants")
     parser.add_argument("--phases", action="store_true",
                         help="print the mean time of each step of a key slot in the 36/3 mix")
+    parser.add_argument("--stages", action="store_true",
+                        help="print every workload for wider stages, more ports and slots")
     args = parser.parse_args()
+
+    if args.stages:
+        print(f"Wider stages, {args.keys} keys a workload")
+        print()
+        print_stages(args.keys, STAGE_POINTS)
+        return
 
     if args.phases:
         print_phases(args.keys)
