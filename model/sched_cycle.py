@@ -694,11 +694,12 @@ PHASES = [
 ]
 
 
-def print_phases(keys):
+def print_phases(keys, points):
     # Mean cycles between the steps of a key slot in the 36/3 mix, for the
     # keys that issue probes at both stages
-    print(f"{'variant':<34}{'probes':>7}" + "".join(f"{title:>30}" for _, _, title in PHASES))
-    for label, changes in VARIANTS[:5]:
+    width = max([34] + [len(label) + 1 for label, _ in points])
+    print(f"{'variant':<{width}}{'probes':>7}" + "".join(f"{title:>30}" for _, _, title in PHASES))
+    for label, changes in points:
         result = run(Config(**changes), "mix36_3", keys, quiet=True)
         for probes in (20, 2):
             slots = [slot for slot in result["history"] if slot.stage1_probes == probes
@@ -706,7 +707,7 @@ def print_phases(keys):
                              for start, end, _ in PHASES)]
             means = [sum(slot.times[end] - slot.times[start] for slot in slots) / len(slots)
                      for start, end, _ in PHASES]
-            print(f"{label:<34}{probes:>7}" + "".join(f"{mean:>30.1f}" for mean in means),
+            print(f"{label:<{width}}{probes:>7}" + "".join(f"{mean:>30.1f}" for mean in means),
                   flush=True)
 
 
@@ -764,7 +765,7 @@ STAGE_POINTS = [
     ("8 lanes, 8 ports, 16 slots, any port", stage_point(8, 8, 16, "all")),
     ("8 lanes, 10 ports, 16 slots, any port", stage_point(8, 10, 16, "all")),
     ("the same, pick over two cycles", stage_point(8, 10, 16, "all", issue_delay=1)),
-    ("8 lanes, 10 ports, 24 slots, any port, pool 60",
+    ("8 lanes, 10 ports, 24 slots, any port, pool 60, 32 contexts, queue 12",
      stage_point(8, 10, 24, "all", **LARGE_POOL)),
     ("the same, pick over two cycles",
      stage_point(8, 10, 24, "all", issue_delay=1, **LARGE_POOL)),
@@ -774,13 +775,14 @@ STAGE_POINTS = [
 def print_stages(keys, points):
     # One row a point, with the peaks of the 36/3 mix
     names = list(WORKLOADS)
-    print(f"{'point':<48}" + "".join(f"{name:>11}" for name in names)
+    width = max(len(label) for label, _ in points) + 2
+    print(f"{'point':<{width}}" + "".join(f"{name:>11}" for name in names)
           + f"{'mix Mpps':>9}{'pool':>5}{'ctx peak':>9}{'slot peak':>10}")
     for label, changes in points:
         cfg = Config(**changes)
         results = {name: run(cfg, name, keys, quiet=True) for name in names}
         mix = results["mix36_3"]
-        print(f"{label:<48}" + "".join(f"{results[name]['rate']:>11.3f}" for name in names)
+        print(f"{label:<{width}}" + "".join(f"{results[name]['rate']:>11.3f}" for name in names)
               + f"{mix['mpps']:>9.0f}{cfg.pool_size():>5}{mix['ctx_peak']:>9}"
               + f"{mix['slots_peak']:>10}", flush=True)
 
@@ -804,14 +806,14 @@ def main():
                         help="print every workload for wider stages, more ports and slots")
     args = parser.parse_args()
 
+    if args.phases:
+        print_phases(args.keys, STAGE_POINTS if args.stages else VARIANTS[:5])
+        return
+
     if args.stages:
         print(f"Wider stages, {args.keys} keys a workload")
         print()
         print_stages(args.keys, STAGE_POINTS)
-        return
-
-    if args.phases:
-        print_phases(args.keys)
         return
 
     if args.variants:
