@@ -533,6 +533,434 @@ does so. A second key in the stage-1 generator lets the short keys in, but
 their probes meet the full key's in the same lanes, so the full key then takes
 7.2 cycles and the mix gains only 0.012.
 
+Wider stages
+~~~~~~~~~~~~
+
+The third attempt at the mix widens the stages. The model takes the lane
+counts, the ports and the lane-to-port wiring as options, and ``python3
+model/sched_cycle.py --keys 4000 --stages`` prints every workload for the
+points below. The defaults are those of the design point, and the port-pair
+lanes stay at four, one for each combination. None of these points is in the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Meaning
+   * - ``address_lanes``
+     - 4
+     - Address-pair lanes of stage 1
+   * - ``final_lanes``
+     - 4
+     - Final lanes of stage 2
+   * - ``slots_per_lane``
+     - 2
+     - Pool levels of each lane
+   * - ``ports``
+     - 8
+     - Probe ports
+   * - ``port_reach``
+     - 2
+     - Ports that a lane reaches, or ``"all"`` for a crossbar from every
+       entry to every port
+   * - ``issue_delay``
+     - 0
+     - Cycles added between the pick and the port issue registers
+
+With a reach of two, the ports form two rows of ``ports / 2``. Lane l of the
+whole pool takes column l mod (``ports / 2``) and reaches that port in both
+rows, and level s asks first in row s. At eight ports this is the present
+wiring. At ten ports the columns run to five, so the address, port-pair and
+final lanes fall on different columns and every port is reached by the same
+number of lanes. With a crossbar the oldest ``ports`` bank winners are
+issued, and a lane may issue both of its levels in one cycle.
+
+The rates below are in keys a cycle. The Mpps column and the peaks are those
+of the 36/3 mix, and the pool is counted in entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - 12-probe
+     - Web
+     - 36/3 mix
+     - Spaced mix
+     - Repeated
+     - Random
+     - Mix Mpps
+     - Pool
+     - Peak contexts
+     - Peak slots
+   * - Design point
+     - 0.481
+     - 0.500
+     - 0.365
+     - 0.383
+     - 0.500
+     - 0.495
+     - 410
+     - 24
+     - 22
+     - 12
+   * - 6 lanes, 8 ports, 12 slots
+     - 0.480
+     - 0.500
+     - 0.396
+     - 0.421
+     - 0.500
+     - 0.500
+     - 445
+     - 32
+     - 24
+     - 12
+   * - 6 lanes, 8 ports, 16 slots
+     - 0.488
+     - 0.500
+     - 0.422
+     - 0.439
+     - 0.500
+     - 0.500
+     - 475
+     - 32
+     - 24
+     - 16
+   * - 6 lanes, 10 ports, 12 slots
+     - 0.487
+     - 0.500
+     - 0.402
+     - 0.431
+     - 0.500
+     - 0.500
+     - 452
+     - 32
+     - 24
+     - 12
+   * - 6 lanes, 10 ports, 16 slots
+     - 0.496
+     - 0.500
+     - 0.432
+     - 0.454
+     - 0.500
+     - 0.500
+     - 486
+     - 32
+     - 24
+     - 16
+   * - 8 lanes, 8 ports, 12 slots
+     - 0.479
+     - 0.500
+     - 0.404
+     - 0.420
+     - 0.500
+     - 0.500
+     - 455
+     - 40
+     - 24
+     - 12
+   * - 8 lanes, 8 ports, 16 slots
+     - 0.488
+     - 0.500
+     - 0.425
+     - 0.437
+     - 0.500
+     - 0.500
+     - 478
+     - 40
+     - 24
+     - 16
+   * - 8 lanes, 10 ports, 12 slots
+     - 0.489
+     - 0.500
+     - 0.429
+     - 0.450
+     - 0.500
+     - 0.500
+     - 483
+     - 40
+     - 24
+     - 12
+   * - 8 lanes, 10 ports, 16 slots
+     - 0.498
+     - 0.500
+     - 0.461
+     - 0.488
+     - 0.500
+     - 0.500
+     - 519
+     - 40
+     - 24
+     - 16
+   * - 6 lanes, 8 ports, 16 slots, any port
+     - 0.500
+     - 0.500
+     - 0.461
+     - 0.490
+     - 0.500
+     - 0.500
+     - 519
+     - 32
+     - 24
+     - 16
+   * - 8 lanes, 8 ports, 16 slots, any port
+     - 0.500
+     - 0.500
+     - 0.473
+     - 0.499
+     - 0.500
+     - 0.500
+     - 532
+     - 40
+     - 24
+     - 16
+   * - 8 lanes, 10 ports, 16 slots, any port
+     - 0.500
+     - 0.500
+     - 0.485
+     - 0.500
+     - 0.500
+     - 0.500
+     - 546
+     - 40
+     - 24
+     - 16
+   * - The same, pick over two cycles
+     - 0.500
+     - 0.500
+     - 0.482
+     - 0.498
+     - 0.500
+     - 0.500
+     - 542
+     - 40
+     - 24
+     - 16
+   * - 8 lanes, 10 ports, 24 slots, any port, pool 60, 32 contexts,
+       label queue of 12
+     - 0.500
+     - 0.500
+     - 0.499
+     - 0.500
+     - 0.500
+     - 0.500
+     - 561
+     - 60
+     - 30
+     - 21
+   * - The same, pick over two cycles
+     - 0.500
+     - 0.500
+     - 0.499
+     - 0.500
+     - 0.500
+     - 0.500
+     - 561
+     - 60
+     - 31
+     - 22
+
+Wider lanes place a full key faster, but its probes then wait for their
+banks. With 8 lanes, 10 ports and 16 slots a full key places its stage-1
+probes in 3.4 cycles instead of 5.8 and holds the stage-2 generator for 2.2
+cycles instead of 4.6, while the time from placement to its last stage-1
+return grows from 8.6 to 11.6 cycles. These times come from ``--keys 2000
+--stages --phases``, which prints them for every point. A crossbar to every port gains a further
+0.02 to 0.05 on the mix at the same lanes, so with a reach of two the port
+wiring becomes the limit. Sixteen slots gain 0.02 to 0.03 on the mix at
+every width. The contexts fill at every wider point, but 32 contexts with the
+label queue of 8 changed the mix by at most 0.001 in runs of 2,000 keys. The
+largest point was also run with 8,000 keys, which gives 0.4992 keys a cycle
+(561.6 Mpps), and 0.4994 (561.8 Mpps) with the two-cycle pick.
+
+Cost of the wider stages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cost of each point is scaled from the cells by unit of run S1
+(``pcl_sched_slots`` 29,902, ``pcl_sched_pool`` 11,033, ``pcl_xbar_req``
+4,088 and ``pcl_xbar_ret`` 2,928) and from the generators, contexts and label
+queue in `Size`_. These are estimates, and nothing was synthesized. The
+rules are the following.
+
+* Pool. Each entry holds 56 bits, each pair of entries in one stage an age
+  bit, and each port 105 flip-flops of issue register and tag pipeline. The
+  bank pick costs about 8 cells for each ordered pair of entries, the port
+  select about 0.6 cells for each bit of each entry that a port reaches, and
+  the rest about 110 cells an entry. A crossbar adds about 1.5 cells a pair
+  for ranking the bank winners by age. The rest is fitted so that the
+  design point gives the S1 count. A 24:1 crossbar then comes out at about
+  5,700 more cells, against the 5,000 given in `Pick and port assignment`_.
+* Key slots. A top-four merge of four kept and k new hits costs 1,500 cells
+  at k = 4, half of it scaled by its compare count (k(k-1)/2 + 4k) and half
+  by its k + 4 inputs. The best final hit costs about 40 cells for each pair
+  of final hits of a class. The rest, about 1,900 cells a slot, scales with
+  the slot count, with a tenth of it taken as scaling with the ports.
+* Generators. Sixty percent of each generator scales with its lanes.
+* Crossbars scale with the ports.
+
+A merge takes at most one new hit from each address lane, and at most one
+from each port, so k is the lane count with a reach of two and the port count
+with a crossbar. The added cells, against the present block, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Pool
+     - Key slots (merge)
+     - Generators
+     - Crossbars, contexts, label queue
+     - Added
+   * - 6 lanes, 8 ports, 12 slots
+     - 5,500
+     - 4,500 (2,300)
+     - 1,000
+     - 0
+     - 11,000
+   * - 6 lanes, 8 ports, 16 slots
+     - 5,500
+     - 11,400 (2,300)
+     - 1,000
+     - 0
+     - 18,000
+   * - 6 lanes, 10 ports, 12 slots
+     - 5,700
+     - 5,100 (2,300)
+     - 1,000
+     - 1,800
+     - 13,500
+   * - 6 lanes, 10 ports, 16 slots
+     - 5,700
+     - 12,000 (2,300)
+     - 1,000
+     - 1,800
+     - 20,500
+   * - 8 lanes, 8 ports, 12 slots
+     - 12,100
+     - 10,200 (3,200)
+     - 2,100
+     - 0
+     - 24,500
+   * - 8 lanes, 8 ports, 16 slots
+     - 12,100
+     - 17,100 (3,200)
+     - 2,100
+     - 0
+     - 31,000
+   * - 8 lanes, 10 ports, 12 slots
+     - 12,300
+     - 10,800 (3,200)
+     - 2,100
+     - 1,800
+     - 27,000
+   * - 8 lanes, 10 ports, 16 slots
+     - 12,300
+     - 17,700 (3,200)
+     - 2,100
+     - 1,800
+     - 34,000
+   * - 6 lanes, 8 ports, 16 slots, any port
+     - 13,400
+     - 17,100 (3,200)
+     - 1,000
+     - 0
+     - 31,500
+   * - 8 lanes, 8 ports, 16 slots, any port
+     - 22,500
+     - 17,100 (3,200)
+     - 2,100
+     - 0
+     - 41,500
+   * - 8 lanes, 10 ports, 16 slots, any port
+     - 25,400
+     - 24,500 (4,200)
+     - 2,100
+     - 1,800
+     - 54,000
+   * - 8 lanes, 10 ports, 24 slots, any port, pool 60, 32 contexts,
+       label queue of 12
+     - 54,700
+     - 38,300 (4,200)
+     - 2,100
+     - 5,100
+     - 100,000
+
+A pick over two cycles adds a register stage of about 1,000 cells. The
+key-slot figures start from the S1 count, which includes the registers added
+for timing, so they are higher than the first-synthesis figures used in
+`Open items`_. The block synthesizes to 105,321 cells at present (run P9),
+so even the smallest point takes it further past the ceiling of 100,000
+cells in the limits.
+
+These structures would lengthen. The pick and the merge already hold the
+longest paths of the scheduler (see `Timing`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Design point
+     - 6 lanes
+     - 8 lanes
+     - Crossbar
+   * - Entries that each bank pick compares
+     - 23
+     - 31
+     - 39
+     - 31 to 59
+   * - Lanes that share one pair of ports
+     - 3
+     - 4 (3 or 4 at 10 ports)
+     - 5 (4 at 10 ports)
+     - every entry, ranked by age
+   * - New hits into a top-four merge (k)
+     - 4
+     - 6
+     - 8
+     - 8 or 10
+   * - Compare bits of a merge
+     - 22
+     - 39
+     - 60
+     - 60 or 85
+   * - Pairs of final hits compared for a class
+     - 6
+     - 15
+     - 28
+     - 28 or 45
+   * - Lanes ranked for a free address lane
+     - 4
+     - 6
+     - 8
+     - 8
+
+The bank pick gains one level of its AND tree from 32 entries, and the fan-out
+of every entry's bank field grows with the pool. The merge ranks 4 + k
+entries by counting the registered compare bits, so from k = 8 each rank
+count and each position select gains a level. This merge is already the
+worst path of run B7. A crossbar must also rank the bank winners by age
+before it selects one of 40 or 60 entries for each port, which is the path
+that was judged too long for one cycle at 24 entries. The two-cycle rows
+assume that this pick is split with the probes leaving the pool at the first
+edge, so the round trip from the port issue register is still four cycles.
+Ten ports widen each bank's request select from 8 to 10 inputs and add two
+46-bit requests and two 29-bit returns to the trunks to the far banks.
+
+Conclusion of the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No point with a reach of two reaches 0.5 keys a cycle on the 36/3 mix. The
+best, 8 lanes a stage with 10 ports and 16 slots, gives 0.461 (519 Mpps) for
+about 34,000 more cells. A crossbar to every port gives 0.485 (546 Mpps) at
+10 ports for about 54,000 cells. Only the crossbar with 10 ports, a pool of
+60, 24 slots, 32 contexts and a label queue of 12 comes within 0.001 keys a
+cycle of 0.5 (561.6 Mpps over 8,000 keys). It fits the accepted range of 8 to
+10 ports, but it needs about 100,000 more cells, which roughly doubles the
+block, and a pick over two cycles. The spaced mix, which the bench runs,
+reaches 0.499 with 8 lanes, 8 ports and a crossbar, for about 41,500 cells.
+None of these points is built, and the RTL keeps four lanes a stage.
+
 Open items
 ~~~~~~~~~~
 
@@ -552,8 +980,15 @@ variant with the present four lanes a stage and 12 key slots stays below
 0.39, and all of them together with 16 slots and a 36-entry pool reach 0.422.
 The time is lost in the four lanes of each stage, which a full key keeps busy
 for about five cycles at stage 1 and again at stage 2, not in the order of
-the stage-2 loads. More lanes a stage would also need wider top-four merges,
-and the model does not cover them yet.
+the stage-2 loads.
+
+Wider stages were the third attempt (see `Wider stages`_). With a reach of
+two ports a lane, the best point (8 lanes a stage, 10 ports, 16 slots) gives
+0.461 keys a cycle for about 34,000 more cells, and its full keys then wait
+for their banks and ports rather than for their lanes. Only a crossbar to
+every port with a pool of 60, 24 slots and 32 contexts comes within 0.001 of
+0.5, at 10 ports and about 100,000 more cells. The mix therefore stays open
+after three attempts, at 438.6 Mpps on the bench.
 
 Size
 ----
