@@ -88,10 +88,15 @@ model gives 0.481 keys a cycle (541 Mpps) for distinct random 12-probe keys,
 0.500 for web traffic and repeated keys, and 0.365 (410 Mpps) for the 36/3
 mix. On the frozen RTL the testbench's workload keys run at 563.2 Mpps, and its
 36/3 mix at 438.6 Mpps, short of the 562 Mpps that the requirements ask for
-while keys average 12 probes. Out-of-order stage-2 loads, the second attempt
-at the mix, gain only 0.002 keys a cycle in the model and were not built. The
-mix loses its time in the four probe lanes of each stage, which a key with
-full label sets keeps busy for about five cycles at each stage.
+while keys average 12 probes. The mix loses its time in the four probe lanes
+of each stage, which a key with full label sets keeps busy for about five
+cycles at each stage. Three design attempts have missed it, and none beyond
+the present design was built. Out-of-order stage-2 loads gain only 0.002 keys
+a cycle in the model. Wider stages, with eight lanes a stage, ten ports and
+16 key slots, raise the mix to 0.461 keys a cycle (519 Mpps) for about 34,000
+more cells. Only a crossbar from a pool of 60 entries to ten ports, with 24
+key slots and 32 contexts, comes within 0.001 keys a cycle of the target, for
+about 100,000 more cells and a pick over two cycles.
 
 Memories
 --------
