@@ -160,10 +160,13 @@ Open, each listed in `signoff/pending` with its figure:
   passes, on M1 in two spots of the hub and on M4 at SRAM pin edges.
 - Static IR drop on VSS, 4.47% at bank 11's SRAM in the south-east corner,
   32 um from the nearest VSS bump.
-- The 36/3-probe mix runs at 438.6 Mpps against 562 after two design
-  attempts. Out-of-order stage-2 loads gain 0.002 keys a cycle in the cycle
-  model and were not built; the mix loses its time in the four probe lanes
-  of each stage (`doc/scheduler.rst`).
+- The 36/3-probe mix runs at 438.6 Mpps against 562 after three design
+  attempts: the present design, out-of-order stage-2 loads (+0.002 keys a
+  cycle in the cycle model) and wider stages (at best 0.461 keys a cycle
+  with two ports a lane, for about 34,000 more cells; only a crossbar from a
+  60-entry pool comes within 0.001 keys a cycle of the target, for about
+  100,000 more cells). Neither change was built; the mix loses its time in
+  the four probe lanes of each stage (`doc/scheduler.rst`).
 - The cell count is about twice the planned estimate, most of it in the
   scheduler's key slots (`runs/s1_first_synthesis.rst`).
 - A detailed routing run needs up to 39 GB, so it cannot share this
