@@ -18,19 +18,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair setup near closure only
-# Far from closure the misses come from logic depth. In run B2 the repair
-# worked through 160 moves on a tenth of the 5,129 failing endpoints in 15
-# minutes without moving the worst slack (-237.8 ps), so it runs only when
-# the slow corner is within 5% of the period.
-set clock_period_ps [sta::time_sta_ui [[sta::find_clock clk] period]]
-set setup_floor_ps [expr {-0.05 * $clock_period_ps}]
-set setup_slack_ps [sta::worst_slack -max -scene slow]
-if {$setup_slack_ps >= $setup_floor_ps} {
-  repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns 10 -max_passes $setup_repair_passes -skip_last_gasp -verbose
-} else {
-  puts "cts: setup repair skipped, slack [format %.1f $setup_slack_ps] ps is below [format %.1f $setup_floor_ps] ps"
-}
+# Repair setup at every failing endpoint
+# Run B2's repair (20 passes, 10% of the endpoints) moved no worst slack in
+# 15 minutes, so this repair ran only within 5% of the period, which no run
+# reached after the tree. That reading was wrong: run P8's placement went from
+# -150.1 ps to +0.0 ps in 87 s once the repair took every failing endpoint
+# (-repair_tns 100) with 100 passes. After the tree, with both corners and
+# the built clock, an iteration takes about 1.5 s (run B8's first trial
+# reached -103 ps from -233 ps in 400 iterations), so the iterations are
+# capped.
+set cts_setup_margin_ps 10
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -max_passes 100 -max_iterations 1200 -verbose
+puts "cts: after setup repair"
+report_worst_slack -max
+report_tns
 
 # Repair slew and capacitance with a margin
 # Placement parasitics read low against the routed wires: run B6 left 780

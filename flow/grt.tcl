@@ -41,12 +41,14 @@ set setup_floor_ps [expr {-0.05 * $clock_period_ps}]
 # global-route parasitics repair_design took about 40 minutes in run B1 to
 # fix 56 slew misses, so it is left to the sign-off figures.
 
-# Repair setup only near closure
-# A miss of more than 5% of the period comes from logic depth, which only
-# synthesis can fix.
-if {[sta::worst_slack -max -scene slow] >= $setup_floor_ps} {
-  repair_timing -setup -setup_margin $setup_slack_margin_ps -skip_last_gasp -verbose
-}
+# Repair setup at every failing endpoint
+# This repair ran only within 5% of the period, taking larger misses for
+# logic depth; the repairs at placement and after the tree (run P9) showed
+# that they yield to sizing and buffering. Each move here updates the global
+# routes' parasitics, so the iteration cap is lower than after the tree.
+set grt_setup_margin_ps 5
+repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 100 -max_iterations 500 -verbose
+puts [format "route: after setup repair, slow setup %.1f ps" [sta::worst_slack -max -scene slow]]
 
 # Repair the hold misses left after the tree
 # Most hold is repaired after the clock tree, on placement parasitics. On

@@ -65,3 +65,19 @@ The repair after the clock tree and the repair at global routing had been
 skipped whenever setup missed by more than 5% of the period, on the reading
 that such misses come from logic depth. They now run in the same way as the
 placement repair. Their figures are in the record of the routed run.
+
+Registered bank matches (trial P10)
+-----------------------------------
+
+After the tree, P9's worst paths start at the pool's entries: their bank
+fields into the pick of a probe for each port, and their slot classes into
+admission (see the record of the routed run). Trial P10 kept a registered
+bank match for each of the 276 entry pairs, written from the incoming
+entries and the stored ones, and each entry's class one-hot beside it. Both
+new registers have assertions, which fired on a deliberately broken copy of
+the RTL, and the bench's figure lines, coverage and mutants were unchanged.
+
+It was not kept. The compare moved onto the stage-2 generator's entry
+select, and P10 placed at -142.8 ps (TNS -57 ns) with the match registers
+as endpoints, against +4.6 ps for P9. Synthesis gave 106,559 cells
+(13,618 um2), 1,238 more than P9's RTL.
