@@ -50,6 +50,19 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
+# Rename clock delay buffers that share their net's name
+# The clock balance named each buffer and its output net alike until the
+# names were set apart, and a Verilog netlist cannot hold both (run B8).
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clkdelay([0-9]+)$} $name -> number] && [$block findNet $name] ne "NULL"} {
+    $inst rename clkdelay_buf$number
+    incr renamed
+  }
+}
+puts "finish: $renamed clock delay buffers renamed apart from their nets"
+
 # Fill the rows
 # Only filler cells go in after routing, since decap cells can break the
 # spacing to wires already routed over their sites. Each threshold's implant
