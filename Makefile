@@ -92,7 +92,7 @@ $(FLOW)/4_1_scan.hash: $(FLOW)/4_place.odb FORCE
 	@$(HASH) $@ flow/scan_stitch.tcl $(COMMON) $(CONSTRAINTS) $<
 
 $(FLOW)/5_1_cts_tree.hash: $(FLOW)/4_1_scan.odb FORCE
-	@$(HASH) $@ flow/cts.tcl $(COMMON) $(CONSTRAINTS) $<
+	@$(HASH) $@ flow/cts.tcl flow/clock_balance.tcl $(COMMON) $(CONSTRAINTS) $<
 
 $(FLOW)/5_cts.hash: $(FLOW)/5_1_cts_tree.odb FORCE
 	@$(HASH) $@ flow/cts_repair.tcl $(COMMON) $(CONSTRAINTS) $<

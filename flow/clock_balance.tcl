@@ -167,9 +167,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     lassign [$clock_pin getAvgXY] found x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # Name buffers and nets apart
+    # With one prefix for both, the SPEF's name map gave a net and a buffer
+    # the same name, and reading it back lost the net's inner nodes (run B8).
     for {set step 0} {$step < $steps} {incr step} {
       insert_buffer -buffer_cell $clock_buffer -load_pins [sta::find_pin "$gate/CLK"] \
-        -location $location -buffer_name clkdelay -net_name clkdelay
+        -location $location -buffer_name clkdelay_buf -net_name clkdelay_net
       set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
       if {[[$buffer getMaster] getName] ne $clock_buffer} {
         error "no $clock_buffer was inserted ahead of $gate"
