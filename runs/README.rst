@@ -189,3 +189,23 @@ beside this file give the cause and fix of each run that decided something.
      - not run
      - 15,483
      - :doc:`p9_setup_repair`
+   * - P10
+     - 447ff56 with uncommitted RTL changes (trial)
+     - placement
+     - -143
+     - -57
+     - not run
+     - placer estimate only
+     - not run
+     - 15,757
+     - :doc:`p9_setup_repair`
+   * - B8
+     - 447ff56, finished with 5f576e4 (RTL a28ca1f, placement P9)
+     - routed (five passes), filled, streamed
+     - -42.2 (routed, extracted)
+     - -0.46
+     - -8.1 (SS), -11.0 (FF)
+     - 0
+     - 33 (router)
+     - 15,483 (placed)
+     - :doc:`b8_repaired_route`
