@@ -131,3 +131,75 @@ delay buffers, and the skew stayed near 124 ps.
    * - Router violations
      - 29
      - 33
+
+A router pass only around the violations
+----------------------------------------
+
+The 33 violations and the routed hold misses would need a repair on the
+routed database. In a fresh session the router does not keep the routes it
+reads: started with ``detailed_route -single_step_dr`` on B8's
+``6_route.odb``, so that ``drt::step_dr`` could run violation-only passes
+without the first whole-die pass, it ran pin access and then track
+assignment for every net (597,517 vertical and 431,614 horizontal wires),
+and ``drt::step_dr`` stopped with DRT-0002 ("Detailed routing has not been
+run yet"). An ECO on the routed wires has to run in the routing session
+itself, after the main passes.
+
+Sign-off
+--------
+
+``signoff run signoff/pcl.toml --record -j 14`` on the build, with every
+group and both modes, started after the second ``make views``. Its routing
+group was still running when this record was written, so the run has no
+verdict yet. The groups that had finished:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 1280 s
+           fail shorts: 2 shorts: _081550_ to _081557_, _050887_ to _050935_ to _050957_
+   OPEN  electrical   7 of 13 items passed, 2773 s
+           fail slew/func/SS: 425 pins over; worst hub_rst_reg_leaf_buf_27/A 0.5655 ns (at most 0.32)
+   OPEN  slack        35 of 42 items passed, 2776 s
+           fail setup/func/SS: -0.042245 ns (at least 0), u_sched.u_gen2.port_count[1]_reg/QN to u_sched.u_pool.bank[6]_reg/D; 43 of 36349 endpoints miss, by 0.4596 ns in all
+           fail hold/func/SS: -0.008086 ns (at least 0), u_sched.u_recent.owner_port[0][0]_reg/QN to u_sched.order_read[1]_reg/SI; 20 of 36344 endpoints miss
+           fail hold/func/TT: -0.006738 ns (at least 0), cfg_rdata_fe[103]_reg/QN to bank_ret_data[24]_reg/SI; 44 of 36344 endpoints miss
+           fail hold/func/FF: -0.010444 ns (at least 0), cfg_rdata_fe[103]_reg/QN to bank_ret_data[24]_reg/SI; 90 of 36344 endpoints miss
+   OPEN  ir           1 of 2 items passed, 3042 s
+           fail drop/VSS: 4.6156 % (at most 3), 32.3 mV at g_bank[11].u_bank.u_sram.u_mem (263.53, 44.064)
+
+The other 22 groups passed: lock, size, structure, design, bench, equiv,
+coverage, mutants, crossings, gatesim, grid, rtl, drc, placement, power,
+parasitics, corners, macros, exceptions, clocks, constrained and sdc. The
+shift mode's hold misses are those of func, and its setup passes. Whether
+B7's output setup miss at ``res_valid`` (-82.7 ps) is still there was not
+read out of the reports.
+
+LVS fails on the router's two M2 shorts, for which the pending list had no
+row when the run started. The slew misses grew from B7's 175 pins at SS to
+425. Most are synthesis gates and the scan-enable pins of the label queue,
+the recent-key table and the head registers, and the worst are three of the
+hub reset tree's leaf buffers. The setup repairs after the tree and at
+global routing, which B7 did not run, follow the last slew repair; which of
+their moves left the misses was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - B7
+     - B8
+   * - Setup, func SS (ps / ns, endpoints)
+     - -341.0 / -645.3 (3,973)
+     - -42.2 / -0.46 (43)
+   * - Hold SS / TT / FF (ps)
+     - pass / -5.6 / -8.9
+     - -8.1 / -6.7 / -10.4
+   * - Slew over 320 ps, SS / TT / FF (pins)
+     - 175 / 42 / 65
+     - 425 / 232 / 286
+   * - VSS drop
+     - 4.47%
+     - 4.62%
+   * - LVS
+     - passes
+     - two shorts

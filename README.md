@@ -59,9 +59,34 @@ four-state simulation of the synthesized and final netlists.
 The routed picture is written by `make views` (`flow/image.tcl`) from run
 B8.
 
-B8's full sign-off run (`signoff run signoff/pcl.toml --record`, both
-modes) had not finished when these figures were landed, so the sign-off
-figures below are still B7's.
+B8 was judged by `signoff run signoff/pcl.toml --record -j 14` with every
+group and both modes, on the build of commit `5f576e4`. Its routing group
+was still running when these figures were landed, so the run has no
+verdict yet and has not written its figures to `runs/signoff.csv`, which
+still holds B7's. The router's own report gives the 33 violations. The 26
+groups that had finished:
+
+| Result | Checks |
+|---|---|
+| PASS | lock, size, structure, design, bench, equiv, coverage, mutants, crossings, gatesim, grid, rtl, drc, placement, power, parasitics, corners, macros, exceptions, clocks, constrained, sdc |
+| FAIL | lvs: the router's two M2 shorts (`_081550_` to `_081557_`, `_050887_` to `_050935_` to `_050957_`); its pending row was written after the run |
+| OPEN (on the pending list) | slack, electrical, ir |
+| Not finished | routing, and the goals and record checks that follow it |
+
+| Sign-off slack (run B8) | Setup WNS / TNS | Hold WNS / TNS (endpoints) |
+|---|---|---|
+| func, SS | -42.2 ps / -0.46 ns (43 endpoints) | -8.1 ps / -0.08 ns (20) |
+| func, TT | passes | -6.7 ps / -0.11 ns (44) |
+| func, FF | passes | -10.4 ps / -0.22 ns (90) |
+| shift | as func | as func |
+
+The worst setup path runs from `u_sched.u_gen2.port_count[1]_reg` to
+`u_sched.u_pool.bank[6]_reg`, and the worst hold path at FF from
+`cfg_rdata_fe[103]_reg` to the scan input of `bank_ret_data[24]_reg`
+(`runs/b8_worst_paths.txt`). Slew is over its 320 ps limit on 425 pins at
+SS, 232 at TT and 286 at FF, worst 565.5 ps at a reset tree leaf buffer's
+input. Static IR drop on VSS is 4.62% (32.3 mV at bank 11's SRAM); VDD is
+within 3%. DRC passes.
 
 The run before, B7 (flow of commit `77d4b18`, frozen RTL), was judged by
 `signoff run signoff/pcl.toml --record` with every group and both modes and
@@ -80,13 +105,13 @@ on 175 pins at SS, VSS drop 4.47%, and 29 router violations.
 | Probe round trip, every bank | at most 6 cycles, equal at every bank | 4 cycles at all 12 banks | bench `latency` |
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency` |
 | Setup at SS, placed | WNS no worse than -45 ps (5% of 889 ps) | +4.6 ps, TNS 0 | run P9 |
-| Setup at SS, routed | no violation | -42.2 ps, TNS -0.46 ns (missed) | run B8, flow's report |
-| Hold, both modes | no violation | -8.1 ps SS, -11.0 ps FF (missed) | run B8, flow's report |
+| Setup at SS, routed | no violation | -42.2 ps, TNS -0.46 ns (missed) | run B8, `signoff` |
+| Hold, both modes | no violation | -8.1 ps SS, -6.7 ps TT, -10.4 ps FF (missed) | run B8, `signoff` |
 | SLVT share | at most 32% of cells | 13.5% | run P9 |
 | Outline aspect | 1.29 to 1.31 | 1.306 | floorplan |
 | Utilization | 46% at RTL freeze | 46.3% (15,483 um2 of cells) | run P9 |
 | Cells | about 50,000 (estimate) | 105,321 after synthesis, 107,850 placed | run P9 |
-| Static IR drop | within 3% per rail | VSS 4.47% (missed), VDD within 3% | run B7, `signoff` |
+| Static IR drop | within 3% per rail | VSS 4.62% (missed), VDD within 3% | run B8, `signoff` |
 | Scan chains | at most 16, flushed | 16 chains, every one flushed | run B8, `make scan-sim` |
 
 ## Done and open
@@ -97,27 +122,30 @@ with twelve runs (`tb/`, vectors in `tests/cases/`), the constraints by mode
 (`constraints/`), and the flow scripts from synthesis to GDS and the
 hand-off views (`flow/`, `Makefile`). Placed timing at SS meets its target
 (run P9). Run B8 took the head's RTL through every stage to a routed,
-filled and streamed database with its views, and the project's own checks
-pass on it. Runs B4, B6 and B7 did the same for the frozen RTL, and
+filled and streamed database with its views; the project's own checks pass
+on it, and `signoff run` judged it with every group and both modes (the
+routing group unfinished at landing). Runs B4, B6 and B7 did the same for the frozen RTL, and
 `signoff run` judged each with every group and both modes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup at SS after routing: -42.2 ps, TNS -0.46 ns in B8 (flow's report).
-  The worst paths after the tree run from the stage-2 generator and the
-  pool's entries, behind clock gates that the balance delays, into the
-  pool and the admission order (`runs/b8_repaired_route.rst`). The repair
-  after the tree stops at its iteration cap.
-- Hold misses up to 8.1 ps at SS and 11.0 ps at FF in B8, which the routes
-  add after the repairs on placement and global-route parasitics. The ECO
-  stage that would repair them on the routed wires cannot route its changes
-  yet: in a fresh session the router's first pass rips up and routes the
-  whole die again (`runs/b6_routed_eco.rst`).
-- Routing: the router left 33 violations after its five passes in B8, 30
-  metal spacing (22 on M1 in the hub, 6 on M4 at SRAM pin edges) and 3 M2
-  shorts.
-- Static IR drop on VSS, 4.47% at bank 11's SRAM in the south-east corner
-  in B7, 32 um from the nearest VSS bump.
+- Setup at SS after routing: -42.2 ps, TNS -0.46 ns in B8's sign-off (43
+  endpoints). The worst paths after the tree run from the stage-2
+  generator and the pool's entries, behind clock gates that the balance
+  delays, into the pool and the admission order (`runs/b8_repaired_route.rst`).
+  The repair after the tree stops at its iteration cap.
+- Hold misses up to 8.1 ps at SS, 6.7 ps at TT and 10.4 ps at FF in both
+  modes (20, 44 and 90 endpoints), and slew over its limit on 425 pins at
+  SS, 232 at TT and 286 at FF, which the routes add after the repairs on
+  placement and global-route parasitics. The ECO stage that would repair
+  them on the routed wires cannot route its changes yet: in a fresh session
+  the router routes the whole die again, with or without its single-step
+  mode (`runs/b6_routed_eco.rst`, `runs/b8_repaired_route.rst`).
+- Routing and LVS: the router left 33 violations after its five passes in
+  B8, 30 metal spacing (22 on M1 in the hub, 6 on M4 at SRAM pin edges) and
+  3 M2 shorts, which LVS finds as two shorts between signal nets.
+- Static IR drop on VSS, 4.62% at bank 11's SRAM in the south-east corner
+  in B8, 32 um from the nearest VSS bump.
 - The 36/3-probe mix runs at 438.6 Mpps against 562 after three design
   attempts: the present design, out-of-order stage-2 loads (+0.002 keys a
   cycle in the cycle model) and wider stages (at best 0.461 keys a cycle
