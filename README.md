@@ -178,7 +178,7 @@ Debian packages it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (17 minutes at 8 threads on a clean clone of commit `447ff56`) |
+| `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (17 minutes at 8 threads on a clean clone of commit `447ff56`, 19 minutes on `0d6082c` beside a sign-off run) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage each, into `build/flow/`; a stage is redone when the content of its inputs changes |
 | `make synth-units` | Cells by unit on the mapped hierarchy |
 | `make check-floorplan` | Holds the placed design to the floorplan targets |
