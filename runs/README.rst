@@ -201,7 +201,7 @@ beside this file give the cause and fix of each run that decided something.
      - :doc:`p9_setup_repair`
    * - B8
      - 447ff56, finished with 5f576e4 (RTL a28ca1f, placement P9)
-     - routed (five passes), filled, streamed, sign-off (routing group unfinished at landing)
+     - routed (five passes), filled, streamed, full sign-off
      - -42.2 (routed, extracted)
      - -0.46
      - -8.1 (SS), -11.0 (FF)

@@ -149,9 +149,10 @@ Sign-off
 --------
 
 ``signoff run signoff/pcl.toml --record -j 14`` on the build, with every
-group and both modes, started after the second ``make views``. Its routing
-group was still running when this record was written, so the run has no
-verdict yet. The groups that had finished:
+group and both modes, started after the second ``make views`` and took
+about two hours. It ended
+``SIGNOFF FAIL pcl (not signed off): 23 passed; failed: lvs; open: routing, ir, slack, electrical``,
+and wrote its figures to ``runs/signoff.csv``. The failing groups:
 
 .. code-block:: text
 
@@ -167,9 +168,12 @@ verdict yet. The groups that had finished:
    OPEN  ir           1 of 2 items passed, 3042 s
            fail drop/VSS: 4.6156 % (at most 3), 32.3 mV at g_bank[11].u_bank.u_sram.u_mem (263.53, 44.064)
 
-The other 22 groups passed: lock, size, structure, design, bench, equiv,
-coverage, mutants, crossings, gatesim, grid, rtl, drc, placement, power,
-parasitics, corners, macros, exceptions, clocks, constrained and sdc. The
+The routing group lists 32 of the router's 33 violations (22 M1, 1 M3 and
+6 M4 metal spacing, 3 M2 shorts); the router's M5 spacing marker on a clock
+net is not among them. The other 23 groups passed: lock, size,
+structure, design, bench, equiv, coverage, mutants, crossings, gatesim,
+grid, rtl, drc, placement, power, parasitics, corners, macros, exceptions,
+clocks, constrained, sdc and goals. The
 shift mode's hold misses are those of func, and its setup passes. Whether
 B7's output setup miss at ``res_valid`` (-82.7 ps) is still there was not
 read out of the reports.
