@@ -370,15 +370,117 @@ Power
      - horizontal, vertical
      - Chip power straps over the block
 
-Signals route on M1 to M7. VDD and VSS bumps lie on interleaved 50 um grids,
-and the IR analysis is fed at several points on the M9 straps under each
-16 um bump pad. Each bank counts at 2.5 mW and each field table at 1.5 mW on
-top of the macros' Liberty power, which is 3.0 mW for a macro clocked every
-cycle. With the macro clocks gated and about half the cycles in use, the
-macros take about 39 mW from Liberty and 48 mW of added estimate. With about
-80 mW of logic the slice takes about 170 mW, or 2.0 W/mm2 on the trial
-outline. The static drop must stay within 3% of the supply on each rail, and
-the grid is sized for about 2%.
+Signals route on M1 to M7. The M8 and M9 straps are 1.6 um wide at a 25 um
+pitch, with VDD and VSS alternating 12.5 um apart. The kit's 0.401 ohm/sq,
+which the IR analysis uses, gives them 0.25 ohm/um. Each bank counts at 2.5 mW
+and each field table at 1.5 mW on top of the macros' Liberty power, which is
+3.0 mW for a macro clocked every cycle. With the macro clocks gated and about
+half the cycles in use, the macros take about 39 mW from Liberty and 48 mW of
+added estimate. With about 80 mW of logic the slice takes about 170 mW, or
+2.0 W/mm2 on the trial outline. The static drop must stay within 3% of the supply (21 mV at
+0.7 V) on each rail, and the grid is sized for about 2%.
+
+The chip's VDD and VSS bumps lie on two interleaved 50 um grids, and each bump
+is a 16 um pad over an M9 strap of its own net. A VSS bump stands on the VSS
+strap 12.5 um west of a VDD column and 25 um north of a VDD row, so no pad
+covers a strap of the other net and no two pads touch. The block is
+registered on the grid with a VDD column on the westmost VDD strap and a VDD
+row on the die's south edge. Each rail then has a feed within 25 um, half the
+bump pitch, of every die edge, and every pad except the southern VDD row
+covers an M8 crossing of its own net. Pads that overhang the die are kept,
+because the chip's bump grid runs on over the neighbouring blocks and such a
+bump feeds this block through the part of its strap that lies inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns, x (um)
+     - Rows, y (um)
+     - Pads
+     - Nearest feed to the west, east, south and north edges (um)
+   * - VDD
+     - 18.58 to 268.58
+     - 0 to 350
+     - 48
+     - 18.6, 4.4, 3.6, 4.6
+   * - VSS
+     - 6.08 to 256.08
+     - 25 to 325
+     - 42
+     - 6.1, 16.9, 17.8, 24.2
+
+The IR analysis is fed every 1.8 um along the strap under each pad, at points
+1.6 um long, which covers the whole pad. Note that the IR solver ties the
+strap between two M8 crossings to the northern crossing only, so a feed point
+that stops short of its own crossing is charged for the strap up to the next
+one. ``make power-sources`` writes the points into ``signoff/pcl.power.toml``
+from the grid. It stops on a pad over a strap of the other net, on touching
+pads and on a rail fed more than 25 um from an edge, and ``make
+check-power-sources`` fails when the committed file differs from the grid.
+
+The worst region is the south-east corner. Bank 11's SRAM takes 2.2 mW from
+Liberty and 2.5 mW of added estimate, 6.7 mA on each rail at 0.7 V. On VSS its
+current rises through the macro's M4 rails, M5, M6 and the one VSS M7 strap
+over the bank (x = 262.3 um) to four M8 straps, and runs along M8 to the
+nearest fed crossing. Each 25 um span of the M7 strap between M8 crossings
+gathers about 2 mA, which gives 2 mA x 18.4 ohm / 8 = 4.6 mV, and M6, M5 and
+the macro rails add about 1.5 mV. Run B8 fed VSS from x = 231.1 um, 31 um
+west of that M7 strap, and each of its pads stopped 9.2 um of strap
+(2.3 ohm) short of the crossing that the solver charged it to.
+
+.. list-table:: Expected VSS drop at bank 11
+   :header-rows: 1
+
+   * - Term
+     - Run B8's pattern
+     - This pattern
+   * - Strap from the feed points to the pad's M8 crossing
+     - 2.3 ohm x 8.7 mA = 20 mV
+     - 0
+   * - M8 to the bank's M7 strap, four straps in parallel
+     - 31 um, 1.9 ohm x 6.7 mA = 13 mV
+     - 6.2 um, 0.39 ohm x 6.7 mA = 2.6 mV
+   * - M7, M6, M5 and the macro rails
+     - 6 mV
+     - 6 mV
+   * - Estimate
+     - 39 mV (5.6%)
+     - 9 mV (1.2%)
+   * - Sign-off
+     - 32.3 mV (4.62%)
+     - 7.1 mV (1.02%)
+
+The 8.7 mA is the current of B8's pad at (231.1, 41) in the sign-off's current
+report, the largest of any pad. On VDD two M7 straps cross the bank, and B8's
+nearest VDD column stood 49 um west of it. The M8 term alone then gives about
+20 mV, against the run's 15.0 mV. The new VDD column at x = 268.58 um lies
+over the bank's east M7 strap, which leaves only a few mV at bank 11. The worst
+drop then moves to the densest logic, at the west end of the corridor where
+the key and header inputs enter (about 7 mW in 50 by 45 um, 3 W/mm2). B8
+measured 10.9 mV on VDD there from much the same feeds. The expected worst
+drop is therefore about 11 mV (1.6%) on either rail, within the 2% that the
+grid is sized for, so the straps are left as they are.
+
+The sign-off's IR check on run B8's routed database, with only the feed points
+changed, gives the figures below. Both rails now peak at the west end of the
+corridor, as estimated. At bank 11 the run gives 7.1 mV on VSS and 5.5 mV on
+VDD. The hand estimate is about a fifth high at bank 11 with either pattern,
+because it leaves out the current that M9 and the M8 straps north of the bank
+carry sideways.
+
+.. list-table:: Worst static drop
+   :header-rows: 1
+
+   * - Rail
+     - Run B8's pattern
+     - This pattern
+   * - VDD
+     - 2.15% (15.0 mV) at bank 11's SRAM
+     - 1.46% (10.2 mV) at (25.2, 177.4)
+   * - VSS
+     - 4.62% (32.3 mV) at bank 11's SRAM
+     - 1.43% (10.0 mV) at (35.8, 187.9)
 
 Verification
 ------------
