@@ -101,6 +101,7 @@ for {set x $vdd_x0} {$x < $die_x1} {set x [expr {$x + $bump_pitch_um}]} {
   }
 }
 
+# Place the pads and their feed points
 set row_offsets [dict create VDD 0.0 VSS [expr {$bump_pitch_um / 2}]]
 set points [dict create VDD {} VSS {}]
 set pads [dict create VDD {} VSS {}]
