@@ -1053,23 +1053,47 @@ module pcl_tb;
     phase($sformatf("%0d results in order, peak contexts %0d", u_check.received, data[12:8]));
   endtask
 
-  // Random tables
+  // Clear every word that the loaded table list wrote
+  // The next set's expected results assume that the words it leaves unwritten are 0.
+  task automatic clear_tables();
+    int words;
+    words = 0;
+    for (int i = u_apb.segment_first[0]; u_apb.ops[i][63:60] != 4'd0; i++)
+      if (u_apb.ops[i][63:60] == 4'd1) begin
+        u_apb.write(u_apb.ops[i][49:32], 32'h0);
+        words++;
+      end
+    phase($sformatf("%0d table words cleared", words));
+  endtask
+
+  // Random tables, +sets of them from +seed on
   task automatic test_random();
-    string name;
     int seed;
+    int sets;
+    longint received;
+    longint hits;
+    longint overflows;
     seed = 1;
+    sets = 1;
     void'($value$plusargs("seed=%d", seed));
-    name = $sformatf("random_%0d", seed);
-    load(name);
-    phase("loading random tables");
-    load_tables(0);
-    phase("random keys with random gaps and back-pressure");
-    u_keys.set_gap(30);
-    u_check.set_ready(70);
-    u_keys.queue_segment(0);
-    drain();
-    phase($sformatf("%0d results, %0d hits, %0d with overflow", u_check.received, u_check.hits,
-                    u_check.overflows));
+    void'($value$plusargs("sets=%d", sets));
+    for (int set = seed; set < seed + sets; set++) begin
+      if (set > seed)
+        clear_tables();
+      load($sformatf("random_%0d", set));
+      phase("loading random tables");
+      load_tables(0);
+      phase("random keys with random gaps and back-pressure");
+      received = u_check.received;
+      hits = u_check.hits;
+      overflows = u_check.overflows;
+      u_keys.set_gap(30);
+      u_check.set_ready(70);
+      u_keys.queue_segment(0);
+      drain();
+      phase($sformatf("random_%0d: %0d results, %0d hits, %0d with overflow", set, u_check.received - received,
+                      u_check.hits - hits, u_check.overflows - overflows));
+    end
   endtask
 
   // Run the test named by +test
