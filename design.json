@@ -16,8 +16,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=mix", "+test=repeat", "+test=tables", "+test=update",
-                 "+test=registers", "+test=resets", "+test=sweep", "+test=backpressure",
-                 "+test=random +seed=1 +sets=2"]
+                 "+test=registers", "+test=resets", "+test=sweep", "+test=handshake +verilator+rand+reset+2",
+                 "+test=backpressure", "+test=random +seed=1 +sets=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pcl_model.py",

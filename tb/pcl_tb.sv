@@ -215,7 +215,9 @@ module pcl_tb;
       fail($sformatf("key_ready %b res_valid %b 5 ps after rst_n fell", key_ready, res_valid));
   end
 
+  // Look 1 ps after the strobe, so that a reset asserted on the strobe itself has reached the ports
   always @(posedge clk_sample) begin
+    #0.001;
     if (in_reset_check && rst_n === 1'b0 && (key_ready !== 1'b0 || res_valid !== 1'b0))
       fail("key_ready or res_valid high during core reset");
   end
@@ -223,8 +225,10 @@ module pcl_tb;
   // Count the cycles until key_ready rises after a core reset
   int ready_rise_cycles;
 
+  // Start 1 ps after the release, so that a strobe at the release itself is never counted
   always @(posedge rst_n) begin
     int count;
+    #0.001;
     count = 0;
     ready_rise_cycles = -1;
     while (count < 64) begin
@@ -256,6 +260,34 @@ module pcl_tb;
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
+
+  // Count clock edges to place resets in a transfer
+  int core_edges;
+  int apb_edges;
+  int setup_core_edge;
+  int setup_apb_edge;
+  int done_core_edge;
+
+  initial begin
+    core_edges = 0;
+    apb_edges = 0;
+  end
+
+  always @(posedge clk)
+    core_edges++;
+
+  always @(posedge pclk)
+    apb_edges++;
+
+  // Note the setup and completing edges of each transfer just before they come
+  always @(posedge pclk_sample) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b0) begin
+      setup_core_edge = core_edges;
+      setup_apb_edge = apb_edges + 1;
+    end
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)
+      done_core_edge = core_edges;
+  end
 
   // Assert resets: which is 1 for rst_n, 2 for presetn, 3 for both
   task automatic assert_reset(int which);
@@ -1025,6 +1057,423 @@ module pcl_tb;
     drain();
   endtask
 
+  // Reset cases across the request and acknowledge handshake
+  localparam logic [17:0] BANK_SPARE_WORD = 18'h1_B000 + 18'd16 * 18'd255;
+  localparam int KINDS = 4;
+  localparam int MOST_CORE_CYCLES = 64;
+
+  string kind_name [0:KINDS - 1] = '{"engine write", "bank write", "bank read", "CTRL read"};
+  logic [31:0] word_value [0:KINDS - 1];
+  int transfer_core_cycles [0:KINDS - 1];
+  bit cycle_hit [0:MOST_CORE_CYCLES - 1];
+
+  function automatic logic [17:0] kind_address(int kind);
+    case (kind)
+      0: return SPARE_WORD;
+      1, 2: return BANK_SPARE_WORD;
+      default: return CTRL;
+    endcase
+  endfunction
+
+  function automatic bit kind_writes(int kind);
+    return kind < 2;
+  endfunction
+
+  // Both bank kinds use one word, so they share its value
+  function automatic int word_of(int kind);
+    return kind == 2 ? 1 : kind;
+  endfunction
+
+  function automatic logic [31:0] fresh(logic [31:0] old);
+    logic [31:0] value;
+    do
+      value = $urandom();
+    while (value == old);
+    return value;
+  endfunction
+
+  function automatic string reset_name(int which, real stagger);
+    if (which == 3 && stagger > 0.0)
+      return $sformatf("presetn %.1f ns after rst_n", stagger);
+    if (which == 3 && stagger < 0.0)
+      return $sformatf("rst_n %.1f ns after presetn", -stagger);
+    return which == 1 ? "rst_n" : which == 2 ? "presetn" : "both";
+  endfunction
+
+  // Give a read its own value before each point, so that a stale answer shows
+  task automatic prepare(int kind);
+    if (kind == 3) begin
+      u_apb.write(CTRL, 32'h3);
+      word_value[word_of(kind)] = 32'h3;
+    end else if (!kind_writes(kind)) begin
+      word_value[word_of(kind)] = fresh(word_value[word_of(kind)]);
+      u_apb.write(kind_address(kind), word_value[word_of(kind)]);
+    end
+  endtask
+
+  // Pulse the resets at their minimum length
+  // A positive stagger asserts and releases presetn that long after rst_n, a
+  // negative one rst_n after presetn.
+  task automatic pulse_minimum(input int which, input real stagger, output realtime first, output int first_edge);
+    int lead;
+    real gap;
+    if (which != 3 || stagger == 0.0) begin
+      assert_reset(which);
+      first = $realtime;
+      first_edge = core_edges;
+      #(RESET_MIN);
+      release_reset(which);
+    end else begin
+      lead = stagger > 0.0 ? 1 : 2;
+      gap = stagger > 0.0 ? stagger : -stagger;
+      assert_reset(lead);
+      first = $realtime;
+      first_edge = core_edges;
+      #(gap);
+      assert_reset(3 - lead);
+      #(RESET_MIN - gap);
+      release_reset(lead);
+      #(gap);
+      release_reset(3 - lead);
+    end
+  endtask
+
+  // Wait until both ends are out of reset, then check the core's ports
+  task automatic settle(int which);
+    if (which & 1) begin
+      wait_core_ready();
+      if (ready_rise_cycles < 0 || ready_rise_cycles > 5)
+        fail($sformatf("key_ready rose %0d cycles after rst_n rose, later than 5", ready_rise_cycles));
+    end
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // Read a word back after a point, in the normal time and without pslverr
+  task automatic read_back(input int kind, output logic [31:0] seen);
+    if (kind_writes(kind))
+      u_apb.read(kind_address(kind), seen);
+    else
+      seen = word_value[word_of(kind)];
+  endtask
+
+  // Assert a reset at one point of a transfer
+  // Cycles -3 to -1 assert it 0.1, 1.2 or 2.3 ns after psel rises, before the
+  // setup edge. From 0 on it is asserted that many core cycles after the setup
+  // edge, at a fraction of the cycle that moves with each point.
+  task automatic reset_in_transfer(input int kind, input int which, input real stagger, input int cycle,
+                                   inout int errored, inout int made);
+    logic [17:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] seen;
+    bit error;
+    int cycles;
+    int first_edge;
+    int setup_edge;
+    int index;
+    realtime asserted;
+    realtime completed;
+    real fraction;
+    string where;
+    address = kind_address(kind);
+    prepare(kind);
+    old_value = word_value[word_of(kind)];
+    new_value = kind_writes(kind) ? fresh(old_value) : old_value;
+    u_apb.check_limit = 0;
+    fork
+      u_apb.transfer(kind_writes(kind), address, new_value, 4'hF, data, error, cycles);
+      begin
+        @(posedge apb_psel);
+        if (cycle < 0) begin
+          #(2.3 - 1.1 * (-cycle - 1));
+        end else begin
+          @(posedge pclk);
+          #0.001;
+          setup_edge = core_edges;
+          repeat (cycle) @(posedge clk);
+          fraction = 0.06 + 0.74 * ((cycle * 0.618) - $floor(cycle * 0.618));
+          #(fraction);
+        end
+        pulse_minimum(which, stagger, asserted, first_edge);
+      end
+    join
+    completed = u_apb.done_time;
+    index = cycle < 0 ? first_edge - setup_core_edge : first_edge - setup_edge;
+    if (index >= 0 && index < MOST_CORE_CYCLES)
+      cycle_hit[index] = 1;
+    u_apb.check_limit = 1;
+    settle(which);
+    read_back(kind, seen);
+
+    where = $sformatf("%s, %s at core cycle %0d of the transfer", kind_name[kind], reset_name(which, stagger),
+                      index);
+    if (error)
+      errored++;
+    if (kind_writes(kind) && seen === new_value)
+      made++;
+    if (!error && asserted < completed - PCLK_PERIOD - 0.030)
+      fail($sformatf("%s: completed without pslverr although the reset overlapped it", where));
+    if (error && asserted > completed)
+      fail($sformatf("%s: pslverr although the reset fell after completion", where));
+    if (kind_writes(kind)) begin
+      if (seen !== old_value && seen !== new_value)
+        fail($sformatf("%s: word reads 0x%08h, neither 0x%08h nor 0x%08h", where, seen, old_value, new_value));
+      else if (!error && seen !== new_value)
+        fail($sformatf("%s: write completed without pslverr but was not made", where));
+      word_value[word_of(kind)] = seen;
+    end else if (!error && data !== old_value) begin
+      fail($sformatf("%s: read gave 0x%08h without pslverr, expected 0x%08h", where, data, old_value));
+    end
+  endtask
+
+  // Sweep a reset over every core cycle of a transfer
+  task automatic sweep_transfer(int kind, int which, real stagger, int step);
+    int points;
+    int errored;
+    int made;
+    int missed;
+    points = 0;
+    errored = 0;
+    made = 0;
+    missed = 0;
+    foreach (cycle_hit[i])
+      cycle_hit[i] = 0;
+    for (int cycle = -3; cycle < 0; cycle++) begin
+      reset_in_transfer(kind, which, stagger, cycle, errored, made);
+      points++;
+    end
+    for (int cycle = 0; cycle <= transfer_core_cycles[kind] + 6; cycle += step) begin
+      reset_in_transfer(kind, which, stagger, cycle, errored, made);
+      points++;
+    end
+    for (int i = 0; i <= transfer_core_cycles[kind]; i++)
+      if (!cycle_hit[i])
+        missed++;
+    phase($sformatf("%s, %s: %0d points, %0d with pslverr, %0d writes made", kind_name[kind],
+                    reset_name(which, stagger), points, errored, made));
+    if (missed > 0 && step == 1)
+      fail($sformatf("%s, %s: %0d of the %0d core cycles of the transfer got no reset", kind_name[kind],
+                     reset_name(which, stagger), missed, transfer_core_cycles[kind] + 1));
+  endtask
+
+  // Start a transfer in one pclk cycle around the release of a reset
+  task automatic access_at_release(input int kind, input int which, input real offset, input int start,
+                                   inout int errored);
+    logic [17:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] seen;
+    bit error;
+    int cycles;
+    int release_edge;
+    int after;
+    int limit;
+    string where;
+    address = kind_address(kind);
+    prepare(kind);
+    old_value = word_value[word_of(kind)];
+    new_value = kind_writes(kind) ? fresh(old_value) : old_value;
+    u_apb.check_limit = 0;
+    @(posedge pclk);
+    #(offset);
+    assert_reset(which);
+    fork
+      begin
+        #(RESET_MIN);
+        release_reset(which);
+        release_edge = apb_edges;
+      end
+      begin
+        repeat (3 + start) @(posedge pclk);
+        u_apb.transfer(kind_writes(kind), address, new_value, 4'hF, data, error, cycles);
+      end
+    join
+    after = setup_apb_edge - release_edge;
+    u_apb.check_limit = 1;
+    settle(which);
+    read_back(kind, seen);
+    if (kind == 3 && (which & 1))
+      old_value = 32'h1;
+
+    // Judge the answer by the pclk cycle of its setup edge, 1 being the first after the release
+    where = $sformatf("%s, setup in pclk cycle %0d after %s rose (%.1f ns phase)", kind_name[kind], after,
+                      reset_name(which, 0.0), offset);
+    if (error)
+      errored++;
+    limit = after >= 1 && after <= 3 ? 12 - after : 8;
+    if (after <= 0 && !error)
+      fail($sformatf("%s: completed without pslverr during the reset", where));
+    if (which == 1 && after == 1 && !error)
+      fail($sformatf("%s: completed without pslverr", where));
+    if (which == 2 && after >= 1 && error)
+      fail($sformatf("%s: pslverr after the completer left reset", where));
+    if (which != 2 && after >= 5 && error)
+      fail($sformatf("%s: pslverr after IDSTAT shows the core out of reset", where));
+    if (which == 1 && error && cycles != 2)
+      fail($sformatf("%s: pslverr after %0d cycles, not in the first access cycle", where, cycles));
+    if ((which & 1) && error && kind_writes(kind) && seen !== old_value)
+      fail($sformatf("%s: pslverr, but the word changed from 0x%08h to 0x%08h", where, old_value, seen));
+    if (after >= 1 && cycles > limit)
+      fail($sformatf("%s: took %0d pclk cycles, over %0d", where, cycles, limit));
+    if (!error && kind_writes(kind) && seen !== new_value)
+      fail($sformatf("%s: write completed without pslverr but was not made", where));
+    if (!error && !kind_writes(kind) && data !== old_value)
+      fail($sformatf("%s: read gave 0x%08h, expected 0x%08h", where, data, old_value));
+    if (kind_writes(kind)) begin
+      if (seen !== old_value && seen !== new_value)
+        fail($sformatf("%s: word reads 0x%08h, neither 0x%08h nor 0x%08h", where, seen, old_value, new_value));
+      word_value[word_of(kind)] = seen;
+    end
+  endtask
+
+  // Power up from the state in which the simulator started, presetn then rst_n
+  // Nothing in a domain is judged before its own reset has acted. The design's
+  // assertions are held off until the core reset has reached every register,
+  // since they would otherwise judge the random core state.
+  task automatic power_up();
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    $assertoff;
+    errors = 0;
+    in_reset_check = 0;
+    keys_blocked = 0;
+    u_check.set_ready(0);
+    rst_n = 1;
+    presetn = 0;
+    phase($sformatf("presetn alone from power-up for %.0f ns, rst_n high, %s start", RESET_MIN,
+                    $test$plusargs("verilator+rand+reset+2") ? "random" : "zero"));
+    #(RESET_MIN);
+    release_reset(2);
+    u_apb.check_limit = 0;
+    u_apb.transfer(0, IDSTAT, '0, '0, data, error, cycles, 1);
+    u_apb.check_limit = 1;
+    phase($sformatf("IDSTAT 0x%08h in the first pclk cycle after presetn, %0d cycles", data, cycles));
+    if (error || data[31:16] !== 16'hC1A5 || data[11:8] < 4'd8 || data[11:8] > 4'd10 || data[0] !== 1'b0)
+      fail($sformatf("IDSTAT read in the first cycle after presetn: 0x%08h, pslverr %b", data, error));
+    if (cycles > 11)
+      fail($sformatf("IDSTAT read in the first cycle after presetn took %0d pclk cycles, over 11", cycles));
+
+    phase("rst_n alone for 20 ns, APB write in the first pclk cycle after");
+    wait_cycles(20);
+    in_reset_check = 1;
+    @(negedge pclk);
+    #0.3;
+    assert_reset(1);
+    u_check.set_ready(100);
+    #(3 * PCLK_PERIOD);
+    $asserton;
+    #(RESET_MIN - 3 * PCLK_PERIOD - 1.0);
+    release_and_write(1, SPARE_WORD, 32'h1111_1111, error, cycles);
+    if (!error || cycles != 2)
+      fail($sformatf("write in the first cycle after rst_n: pslverr %b after %0d cycles", error, cycles));
+    settle(1);
+    phase($sformatf("key_ready rose %0d cycles after rst_n rose", ready_rise_cycles));
+
+    phase("reset values after both resets");
+    check_register("IDSTAT", IDSTAT, 32'hC1A5_0000, 32'hFFFF_F0F1);
+    check_register("CTRL", CTRL, 32'h1);
+    check_register("CONTEXTS", CONTEXTS, 32'h0);
+    check_register("KEYS", KEYS, 32'h0);
+    check_register("RESULTS", RESULTS, 32'h0);
+    check_register("HITS", HITS, 32'h0);
+    check_register("OVERFLOWS", OVERFLOWS, 32'h0);
+    check_register("FOLLOWS", FOLLOWS, 32'h0);
+    check_register("PROBES", PROBES, 32'h0);
+    for (int i = 0; i < 16; i++)
+      check_register($sformatf("protocol entry %0d", i), 18'h00100 + 18'(8 * i), 32'h0, 32'h8000_0000);
+    if (key_ready !== 1'b1 || res_valid !== 1'b0)
+      fail($sformatf("key_ready %b res_valid %b when idle after both resets", key_ready, res_valid));
+  endtask
+
+  task automatic test_handshake();
+    logic [31:0] unused;
+    bit error;
+    int cycles;
+    int sent_before;
+    load("sweep");
+    phase("loading tables");
+    load_tables(0);
+    u_check.set_ready(100);
+    u_keys.queue_segment(0);
+    drain();
+    phase($sformatf("%0d results checked after power-up", u_check.received));
+
+    // Clear KEYS as the last access, so that a request replayed after presetn would clear it again
+    phase("presetn alone in mid-traffic, 20 ns: keys, CTRL and counters carry on");
+    for (int round = 0; round < 2; round++) begin
+      u_apb.write(CTRL, 32'h3);
+      if (round == 1)
+        u_apb.write(CTRL, 32'h3);
+      u_apb.write(KEYS, 32'h0);
+      sent_before = u_keys.sent_total;
+      u_keys.set_gap(20);
+      u_keys.start_loop(0);
+      wait_cycles(150);
+      pulse_reset(2, RESET_MIN);
+      wait_cycles(150);
+      u_keys.stop();
+      drain();
+      check_register("KEYS after presetn", KEYS, u_keys.sent_total - sent_before);
+      check_register("RESULTS after presetn", RESULTS, 32'(u_check.received));
+      check_register("HITS after presetn", HITS, 32'(u_check.hits));
+      check_register("CTRL after presetn", CTRL, 32'h3);
+    end
+    phase($sformatf("%0d results checked", u_check.received));
+
+    // Time each transfer undisturbed
+    word_value[0] = 32'h0F0F_0F0F;
+    word_value[1] = 32'h5A5A_0000;
+    word_value[2] = 32'h5A5A_0000;
+    u_apb.write(SPARE_WORD, word_value[0]);
+    u_apb.write(BANK_SPARE_WORD, word_value[1]);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      prepare(kind);
+      u_apb.transfer(kind_writes(kind), kind_address(kind), word_value[word_of(kind)], 4'hF, unused, error, cycles);
+      transfer_core_cycles[kind] = done_core_edge - setup_core_edge;
+      phase($sformatf("%s: %0d pclk cycles, %0d core cycles from its setup edge", kind_name[kind], cycles,
+                      transfer_core_cycles[kind]));
+      if (error || transfer_core_cycles[kind] >= MOST_CORE_CYCLES)
+        fail($sformatf("%s: pslverr %b, %0d core cycles", kind_name[kind], error, transfer_core_cycles[kind]));
+    end
+
+    phase("each reset alone and both at 20 ns, asserted in every core cycle of a transfer");
+    for (int which = 1; which <= 3; which++)
+      for (int kind = 0; kind < KINDS; kind++)
+        sweep_transfer(kind, which, 0.0, 1);
+
+    phase("both resets at 20 ns, one asserted 7.3 ns after the other");
+    sweep_transfer(0, 3, 7.3, 2);
+    sweep_transfer(0, 3, -7.3, 2);
+
+    phase("transfers started in each pclk cycle around the release of a 20 ns reset");
+    for (int which = 1; which <= 3; which++) begin
+      for (int kind = 0; kind < KINDS; kind++) begin
+        int errored;
+        int points;
+        errored = 0;
+        points = 0;
+        for (real offset = 0.7; offset < PCLK_PERIOD; offset += 1.6)
+          for (int start = -2; start <= 5; start++) begin
+            access_at_release(kind, which, offset, start, errored);
+            points++;
+          end
+        phase($sformatf("%s, %s released: %0d points, %0d with pslverr", kind_name[kind], reset_name(which, 0.0),
+                        points, errored));
+      end
+    end
+
+    // Restore only the protocol entry, so that the keys also show that no reset touched a table
+    phase("traffic after the sweeps, tables kept through every reset");
+    u_apb.write(CTRL, 32'h1);
+    u_apb.write(u_apb.ops[u_apb.segment_first[0]][49:32], u_apb.ops[u_apb.segment_first[0]][31:0]);
+    u_apb.write(u_apb.ops[u_apb.segment_first[0] + 1][49:32], u_apb.ops[u_apb.segment_first[0] + 1][31:0]);
+    u_keys.queue_segment(0);
+    drain();
+  endtask
+
   // Long back-pressure
   task automatic test_backpressure();
     logic [31:0] data;
@@ -1106,9 +1555,13 @@ module pcl_tb;
     void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    rst_n = 0;
-    presetn = 0;
-    start();
+    if (test == "handshake") begin
+      power_up();
+    end else begin
+      rst_n = 0;
+      presetn = 0;
+      start();
+    end
     case (test)
       "workload": test_workload();
       "latency": test_latency();
@@ -1119,6 +1572,7 @@ module pcl_tb;
       "registers": test_registers();
       "resets": test_resets();
       "sweep": test_sweep();
+      "handshake": test_handshake();
       "backpressure": test_backpressure();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test));
