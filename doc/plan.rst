@@ -506,3 +506,70 @@ keys whose probes all go to that bank, with the fixed latency that
      - equal to the maximum
    * - ``header_latency_cycles``
      - exactly 2
+
+Reset runs
+~~~~~~~~~~
+
+Three bench runs hold the block to the reset rules of :doc:`interface`, and
+the ``latency`` run passes the header bus through each reset. Every reset in
+them lasts exactly the minimum length that :doc:`interface` gives, with both
+clocks running, and is asserted and released at least 25 ps away from a clock
+edge. The ``handshake`` run starts from random contents of every register and
+memory (``+verilator+rand+reset+2`` in its plusargs), and the design's
+assertions are held off until the core reset has reached every register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Run
+     - Cases
+     - Checks
+   * - ``resets``
+     - ``rst_n`` alone and ``presetn`` alone in mid-traffic, both together,
+       a key presented as ``rst_n`` falls, a core reset with results held on
+       a stalled link, ``rst_n`` at the full key rate, and four resets from
+       random traffic states. An APB write starts in the first ``pclk``
+       cycle after each release.
+     - ``key_ready`` and ``res_valid`` fall with ``rst_n`` and stay low, no
+       result from before a core reset appears, ``key_ready`` rises within
+       5 cycles, the counters read 0, and keys miss until the protocol entry
+       is written again. Keys and their results carry on through
+       ``presetn``. The write after ``rst_n`` ends with PSLVERR in its first
+       access cycle and changes nothing, and the write after ``presetn`` is
+       made without PSLVERR.
+   * - ``sweep``
+     - Each reset alone and both together, asserted every 1.1 ns (3.7 ns
+       for both) across a field-table write.
+     - The write ends with PSLVERR when the reset fell before its last
+       cycle, and never when the reset fell after it completed. The word
+       holds the old or the new value, and the new one whenever there was no
+       PSLVERR.
+   * - ``handshake``
+     - Power-up from a random state with ``presetn`` alone and then
+       ``rst_n`` alone. ``presetn`` alone in mid-traffic. Each reset alone,
+       both together and both 7.3 ns apart, asserted in every core cycle of
+       a field-table write, a bank write, a bank read and a ``CTRL`` read,
+       from before the setup edge to six cycles after completion. The same
+       four accesses started in every ``pclk`` cycle from two before to five
+       after a release, at three phases of the reset.
+     - The checks of ``sweep`` for every access, and a read without PSLVERR
+       returns its word. The next access completes without PSLVERR within 8
+       cycles, and the run fails if any core cycle of a transfer got no
+       reset. An access that starts in the first cycle after ``rst_n`` ends
+       with PSLVERR, one after ``presetn`` waits at most 3 cycles, and every
+       access runs normally once ``IDSTAT`` shows the core out of reset.
+       After power-up every register holds its reset value and every
+       protocol entry is invalid. ``presetn`` changes neither ``CTRL`` nor
+       the counters. Keys still find the tables written before all of these
+       resets.
+   * - ``latency``
+     - The header bus through ``rst_n``, ``presetn`` and both.
+     - Every output word is the input of exactly two cycles earlier.
+
+Two cases are left to other checks. A random start with both resets applied
+together is not run on the RTL, because one run has one start state. The
+sign-off ``gatesim`` check repeats every run on the netlists from random
+states, where both resets start together and are held for 30 ns. A release
+inside the setup and hold window of a synchronizer flop cannot be simulated,
+so the reset synchronizers rest on the sign-off ``crossings`` check.
