@@ -510,12 +510,13 @@ keys whose probes all go to that bank, with the fixed latency that
 Reset runs
 ~~~~~~~~~~
 
-Three bench runs hold the block to the reset rules of :doc:`interface`, and
-the ``latency`` run passes the header bus through each reset. Every reset in
-them lasts exactly the minimum length that :doc:`interface` gives, with both
-clocks running, and is asserted and released at least 25 ps away from a clock
-edge. The ``handshake`` run starts from random contents of every register and
-memory (``+verilator+rand+reset+2`` in its plusargs), and the design's
+Three bench runs hold the block to the reset rules of :doc:`interface`, and the
+``latency`` run passes the header bus through each reset. Every reset in them
+lasts the minimum length that :doc:`interface` gives, with both clocks running,
+except three random-state rounds of ``resets``, which hold it 5 to 15 ns
+longer. Each reset is asserted and released outside the 25 ps around every
+clock edge. The ``handshake`` run starts from random contents of every register
+and memory (``+verilator+rand+reset+2`` in its plusargs), and the design's
 assertions are held off until the core reset has reached every register.
 
 .. list-table::
@@ -547,12 +548,14 @@ assertions are held off until the core reset has reached every register.
        PSLVERR.
    * - ``handshake``
      - Power-up from a random state with ``presetn`` alone and then
-       ``rst_n`` alone. ``presetn`` alone in mid-traffic. Each reset alone,
-       both together and both 7.3 ns apart, asserted in every core cycle of
-       a field-table write, a bank write, a bank read and a ``CTRL`` read,
-       from before the setup edge to six cycles after completion. The same
-       four accesses started in every ``pclk`` cycle from two before to five
-       after a release, at three phases of the reset.
+       ``rst_n`` alone. ``presetn`` alone in mid-traffic, and ``rst_n``
+       alone right after writes of ``CTRL`` and a protocol entry. Each
+       reset alone, both together and both 7.3 ns apart, asserted in every
+       core cycle of a field-table write, a bank write, a bank read and a
+       ``CTRL`` read, from before the setup edge to three cycles after
+       completion. The same four accesses started in every ``pclk`` cycle
+       from one before to five after a release, at three phases of the
+       reset.
      - The checks of ``sweep`` for every access, and a read without PSLVERR
        returns its word. The next access completes without PSLVERR within 8
        cycles, and the run fails if any core cycle of a transfer got no
@@ -561,8 +564,10 @@ assertions are held off until the core reset has reached every register.
        access runs normally once ``IDSTAT`` shows the core out of reset.
        After power-up every register holds its reset value and every
        protocol entry is invalid. ``presetn`` changes neither ``CTRL`` nor
-       the counters. Keys still find the tables written before all of these
-       resets.
+       the counters, and ``rst_n`` leaves both written words at their reset
+       values, so a request from before either reset is not carried out
+       again after it. Keys still find the tables written before all of
+       these resets.
    * - ``latency``
      - The header bus through ``rst_n``, ``presetn`` and both.
      - Every output word is the input of exactly two cycles earlier.

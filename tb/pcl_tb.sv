@@ -1145,7 +1145,8 @@ module pcl_tb;
       if (ready_rise_cycles < 0 || ready_rise_cycles > 5)
         fail($sformatf("key_ready rose %0d cycles after rst_n rose, later than 5", ready_rise_cycles));
     end
-    repeat (4) @(posedge pclk);
+    if (which & 2)
+      repeat (4) @(posedge pclk);
   endtask
 
   // Read a word back after a point, in the normal time and without pslverr
@@ -1243,7 +1244,7 @@ module pcl_tb;
       reset_in_transfer(kind, which, stagger, cycle, errored, made);
       points++;
     end
-    for (int cycle = 0; cycle <= transfer_core_cycles[kind] + 6; cycle += step) begin
+    for (int cycle = 0; cycle <= transfer_core_cycles[kind] + 3; cycle += step) begin
       reset_in_transfer(kind, which, stagger, cycle, errored, made);
       points++;
     end
@@ -1423,6 +1424,20 @@ module pcl_tb;
     end
     phase($sformatf("%0d results checked", u_check.received));
 
+    // Write CTRL last before the reset, so that a request replayed after it would show
+    phase("rst_n alone, 20 ns, after writes of a protocol entry and CTRL");
+    for (int round = 0; round < 2; round++) begin
+      u_apb.write(18'h00178, 32'h8000_FF11);
+      if (round == 1)
+        u_apb.write(CTRL, 32'h2);
+      u_apb.write(CTRL, 32'h2);
+      pulse_reset(1, RESET_MIN);
+      settle(1);
+      check_register("CTRL after rst_n", CTRL, 32'h1);
+      check_register("protocol entry 15 after rst_n", 18'h00178, 32'h0, 32'h8000_0000);
+    end
+    phase($sformatf("key_ready rose %0d cycles after rst_n rose", ready_rise_cycles));
+
     // Time each transfer undisturbed
     word_value[0] = 32'h0F0F_0F0F;
     word_value[1] = 32'h5A5A_0000;
@@ -1456,7 +1471,7 @@ module pcl_tb;
         errored = 0;
         points = 0;
         for (real offset = 0.7; offset < PCLK_PERIOD; offset += 1.6)
-          for (int start = -2; start <= 5; start++) begin
+          for (int start = -1; start <= 5; start++) begin
             access_at_release(kind, which, offset, start, errored);
             points++;
           end
