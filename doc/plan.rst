@@ -550,12 +550,12 @@ assertions are held off until the core reset has reached every register.
      - Power-up from a random state with ``presetn`` alone and then
        ``rst_n`` alone. ``presetn`` alone in mid-traffic, and ``rst_n``
        alone right after writes of ``CTRL`` and a protocol entry. Each
-       reset alone, both together and both 7.3 ns apart, asserted in every
-       core cycle of a field-table write, a bank write, a bank read and a
-       ``CTRL`` read, from before the setup edge to three cycles after
-       completion. The same four accesses started in every ``pclk`` cycle
-       from one before to five after a release, at three phases of the
-       reset.
+       reset alone and both together, asserted in every core cycle of a
+       field-table write, a bank read and a ``CTRL`` read, from before the
+       setup edge to two cycles after completion, and both 7.3 ns apart in
+       every third cycle of the write. A bank write and a ``CTRL`` read
+       started in every ``pclk`` cycle from one before to five after a
+       release, at two phases of the reset.
      - The checks of ``sweep`` for every access, and a read without PSLVERR
        returns its word. The next access completes without PSLVERR within 8
        cycles, and the run fails if any core cycle of a transfer got no

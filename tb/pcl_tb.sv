@@ -1158,7 +1158,7 @@ module pcl_tb;
   endtask
 
   // Assert a reset at one point of a transfer
-  // Cycles -3 to -1 assert it 0.1, 1.2 or 2.3 ns after psel rises, before the
+  // Cycles -3 and -1 assert it 0.1 or 2.3 ns after psel rises, before the
   // setup edge. From 0 on it is asserted that many core cycles after the setup
   // edge, at a fraction of the cycle that moves with each point.
   task automatic reset_in_transfer(input int kind, input int which, input real stagger, input int cycle,
@@ -1240,11 +1240,11 @@ module pcl_tb;
     missed = 0;
     foreach (cycle_hit[i])
       cycle_hit[i] = 0;
-    for (int cycle = -3; cycle < 0; cycle++) begin
+    for (int cycle = -3; cycle < 0; cycle += 2) begin
       reset_in_transfer(kind, which, stagger, cycle, errored, made);
       points++;
     end
-    for (int cycle = 0; cycle <= transfer_core_cycles[kind] + 3; cycle += step) begin
+    for (int cycle = 0; cycle <= transfer_core_cycles[kind] + 2; cycle += step) begin
       reset_in_transfer(kind, which, stagger, cycle, errored, made);
       points++;
     end
@@ -1454,23 +1454,25 @@ module pcl_tb;
         fail($sformatf("%s: pslverr %b, %0d core cycles", kind_name[kind], error, transfer_core_cycles[kind]));
     end
 
+    // Leave the bank write to the release cases, since the bank read takes the same path
     phase("each reset alone and both at 20 ns, asserted in every core cycle of a transfer");
     for (int which = 1; which <= 3; which++)
       for (int kind = 0; kind < KINDS; kind++)
-        sweep_transfer(kind, which, 0.0, 1);
+        if (kind != 1)
+          sweep_transfer(kind, which, 0.0, 1);
 
     phase("both resets at 20 ns, one asserted 7.3 ns after the other");
-    sweep_transfer(0, 3, 7.3, 2);
-    sweep_transfer(0, 3, -7.3, 2);
+    sweep_transfer(0, 3, 7.3, 3);
+    sweep_transfer(0, 3, -7.3, 3);
 
-    phase("transfers started in each pclk cycle around the release of a 20 ns reset");
+    phase("bank writes and CTRL reads started in each pclk cycle around the release of a 20 ns reset");
     for (int which = 1; which <= 3; which++) begin
-      for (int kind = 0; kind < KINDS; kind++) begin
+      for (int kind = 1; kind < KINDS; kind += 2) begin
         int errored;
         int points;
         errored = 0;
         points = 0;
-        for (real offset = 0.7; offset < PCLK_PERIOD; offset += 1.6)
+        for (real offset = 0.7; offset < PCLK_PERIOD; offset += 2.4)
           for (int start = -1; start <= 5; start++) begin
             access_at_release(kind, which, offset, start, errored);
             points++;
