@@ -1403,6 +1403,7 @@ module pcl_tb;
     phase($sformatf("%0d results checked after power-up", u_check.received));
 
     // Clear KEYS as the last access, so that a request replayed after presetn would clear it again
+    // A replay needs the toggles at 1, so the second round writes CTRL twice to try both parities.
     phase("presetn alone in mid-traffic, 20 ns: keys, CTRL and counters carry on");
     for (int round = 0; round < 2; round++) begin
       u_apb.write(CTRL, 32'h3);
@@ -1425,6 +1426,7 @@ module pcl_tb;
     phase($sformatf("%0d results checked", u_check.received));
 
     // Write CTRL last before the reset, so that a request replayed after it would show
+    // The second round writes CTRL twice, so that both toggle parities are tried.
     phase("rst_n alone, 20 ns, after writes of a protocol entry and CTRL");
     for (int round = 0; round < 2; round++) begin
       u_apb.write(18'h00178, 32'h8000_FF11);
