@@ -103,11 +103,14 @@ $(FLOW)/5_1_grt.hash: $(FLOW)/5_cts.odb FORCE
 $(FLOW)/6_route.hash: $(FLOW)/5_1_grt.odb FORCE
 	@$(HASH) $@ flow/route.tcl $(COMMON) $<
 
-$(FLOW)/6_1_eco.hash: $(FLOW)/6_route.odb FORCE
+$(FLOW)/6_1_eco_repair.hash: $(FLOW)/6_route.odb FORCE
 	@$(HASH) $@ flow/eco.tcl flow/port_buffers.tcl $(COMMON) $(CONSTRAINTS) $<
 
+$(FLOW)/6_1_eco.hash: $(FLOW)/6_1_eco_repair.odb FORCE
+	@$(HASH) $@ flow/eco_route.tcl $(COMMON) $<
+
 # Fill and views start from the routed database; FINISH_FROM=6_1_eco puts
-# the ECO stage in between (its routing does not work yet, see runs/b6_routed_eco.rst)
+# the ECO stage in between (its routing does not converge yet, see runs/e1_routed_eco.rst)
 FINISH_FROM ?= 6_route
 export FINISH_FROM
 $(FLOW)/6_final.hash: $(FLOW)/$(FINISH_FROM).odb FORCE
@@ -133,10 +136,15 @@ $(FLOW)/6_route.odb: $(FLOW)/6_route.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
-# Slew, hold and port repair on the routed database
+# Setup, slew, hold and port repair on the routed database, and routing
+# of the nets that the repair changed
+$(FLOW)/6_1_eco_repair.odb: $(FLOW)/6_1_eco_repair.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco_repair.log
+
 $(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.hash
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
+	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
 
 # finish.tcl writes 6_final.{odb,def,v,gds} and build/views/pcl.{lef,v,sdc}, pcl_{slow,fast}.spef;
 # each corner's timing model is then written in a session of its own

@@ -1,10 +1,4 @@
 # ECO on the routed database
-# Slew, hold and the port buffers are repaired on extracted parasitics, and
-# only the cells and nets that the repair touched are placed and routed again.
-# In run B4 the routed database had 948 pins over the 320 ps slew limit at
-# the slow corner, scan flops' enable pins among them, and hold missed by up
-# to 50 ps at 936 to 2,330 endpoints a corner: the repair after the tree had
-# stopped at its buffer cap, and nothing repaired on routed wires.
 source flow/load.tcl
 source flow/port_buffers.tcl
 read_db $build_dir/6_route.odb
@@ -13,9 +7,33 @@ set_parasitics
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use [get_lib_cells $dont_use_cells]
+
+# Rename clock delay buffers that share their net's name
+# The clock balance of run B8 named each buffer and its output net alike,
+# and the extractor's SPEF then names pins that STA cannot find.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clkdelay([0-9]+)$} $name -> number] && [$block findNet $name] ne "NULL"} {
+    $inst rename clkdelay_buf$number
+    incr renamed
+  }
+}
+puts "eco: $renamed clock delay buffers renamed apart from their nets"
+
+# Take the repairs' parasitics from placement
+# On a routed design repair_timing takes the parasitics of the nets that it
+# changes from incremental global routes, which a fresh session cannot build
+# for nets routed in detail (RSZ-0074, or a crash in the global router). The
+# repairs here see the routed design as placed, so that changed nets are
+# estimated from placement and the others keep their extracted parasitics.
+rename design_is_routed design_is_routed_kept
+proc design_is_routed {args} {
+  return 0
+}
+estimate_parasitics -placement
 
 # Extract the routed wires
 # The kit has one set of extraction rules, so both corners read the same SPEF.
@@ -46,8 +64,9 @@ proc pin_places {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] [$box xMin] [$box yMin] [[$iterm getInst] getOrient]"
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]"
     }
     dict set places [$net getName] [lsort $pins]
   }
@@ -60,51 +79,36 @@ foreach inst [$block getInsts] {
 set places_before [pin_places]
 report_eco "routed"
 
-global_route -start_incremental
+# Repair setup on the extracted wires
+# Run B8 missed setup at SS by 42 ps at 43 endpoints, all inside the
+# scheduler, after the repair at global routing. Threshold swaps keep the
+# footprint, so they come first.
+set eco_setup_margin_ps 5
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 50 -max_iterations 300 -verbose
+report_eco "setup repair"
 
-# Repair slew and capacitance on the routed wires
-# A round leaves some misses on nets that it buffered, so rounds repeat while
-# they gain, at most three.
-set slew_misses [sta::max_slew_violation_count]
-for {set round 1} {$round <= 3 && $slew_misses} {incr round} {
-  repair_design -verbose
-  report_eco "design repair $round"
-  set left [sta::max_slew_violation_count]
-  if {$left >= $slew_misses} {
-    break
-  }
-  set slew_misses $left
-}
+# Repair slew and capacitance after setup
+# The setup repairs at the tree and at global routing run after the last
+# slew repair, and run B8 left 425 pins over the limit at SS on the routed
+# wires. The margin covers the new nets, which carry estimated parasitics.
+set eco_slew_margin_percent 10
+repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent -verbose
+report_eco "design repair"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_1_eco_repair.txt
 
-# Repair hold in two passes
-# The first runs as after the tree, without derates and reconvergence
-# pessimism removal, on a margin that stands in for the derates; the
-# constraints are then read again to restore them. In a trial on run B4's
-# routed database it inserted 15,180 buffers in a few minutes and left hold
-# at -38.5 ps (SS) and -39.0 ps (FF) with the derates back. The second pass
-# times as sign-off does: in the trial it added 1,269 buffers in about a
-# minute and left hold at +7.0 ps (SS) and +5.0 ps (FF), counted without the
-# new nets' wires. Either pass may leave endpoints that setup holds back
-# (RSZ-0064), which the reports show.
-set hold_margin_ps 25
-set hold_buffer_percent 16
-unset_timing_derate
-sta::set_crpr_enabled 0
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+# Repair hold as sign-off times it
+# Run B8 missed hold by up to 8.1 ps at SS and 10.4 ps at FF on 20 to 90
+# endpoints, which the routes added after the repair at global routing.
+set eco_hold_margin_ps 5
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 2 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
-sta::set_crpr_enabled 1
-read_constraints
-report_eco "hold pass 1"
-set exact_hold_margin_ps 5
-if {[catch {repair_timing -hold -hold_margin $exact_hold_margin_ps -max_buffer_percent 4 -verbose} message]} {
-  puts "eco: exact hold repair stopped: $message"
-}
-report_eco "hold pass 2"
+report_eco "hold repair"
 
 # Buffer the ports that repair left at logic
 puts "eco: [llength [buffer_ports_at_logic BUFx4_ASAP7_75t_R]] ports buffered"
+rename design_is_routed {}
+rename design_is_routed_kept design_is_routed
 
 # Legalize the new and resized cells only
 # The others are locked, so that they and their wires stay where they are.
@@ -139,8 +143,7 @@ set places_after [pin_places]
 set rerouted 0
 dict for {name pins} $places_after {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -148,14 +151,10 @@ dict for {name pins} $places_after {
   }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/6_1_eco_congestion.rpt
 
-# Route the changed nets
-# The router also works on the violations that the main routing left, for
-# at most eco_route_end_iteration + 1 passes.
-set eco_route_end_iteration 2
-set drc_report $report_dir/6_1_eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $eco_route_end_iteration -verbose 1
-puts "eco: [detailed_route_num_drvs] routing violations left, listed in $drc_report"
+# Route the changed nets globally
+# Nets that kept their wires keep their guides too, and only the nets
+# without wires are routed.
+global_route -allow_congestion -congestion_report_file $report_dir/6_1_eco_congestion.rpt
 
-write_stage 6_1_eco
+write_stage 6_1_eco_repair

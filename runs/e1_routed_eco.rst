@@ -1,0 +1,116 @@
+E1: repair on B8's routed wires, and routing of the changed nets
+================================================================
+
+The ECO stage on run B8's routed database (``6_route.odb``), with
+``flow/eco.tcl`` and ``flow/eco_route.tcl`` of this record's commit, run at
+8 and 10 threads in ``/var/cache/pcl-eco-build`` outside make. The repairs
+work and cut B8's setup miss by half. The routing of the changed nets does
+not converge in a fresh session, so nothing from E1 is finished, and the
+flow still finishes from ``6_route.odb`` (``FINISH_FROM`` in the Makefile).
+
+Repairs on the extracted wires
+------------------------------
+
+The stage extracts the routed wires, reads the SPEF at both corners and
+repairs setup, then slew and capacitance, then hold, so that no setup repair
+follows the last slew repair. The flow's own figures (both corners loaded,
+derates on, changed nets estimated from placement):
+
+.. code-block:: text
+
+   eco: routed         slow  setup   -42.2 ps  tns    -459.6 ps  hold    -8.1 ps  tns     -79.3 ps
+   eco: routed         fast  setup   110.9 ps  tns       0.0 ps  hold   -11.0 ps  tns    -248.7 ps
+   eco: routed: 470 slew, 0 capacitance violations
+   [INFO RSZ-0051] Resized 319 instances: 89 up, 0 up match, 0 down, 230 VT
+   eco: setup repair   slow  setup   -21.3 ps  tns     -80.1 ps  hold    -8.1 ps  tns     -79.3 ps
+   [INFO RSZ-0038] Inserted 44 buffers in 170 nets.
+   eco: design repair: 37 slew, 0 capacitance violations
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   eco: hold repair    slow  setup   -21.3 ps  tns     -78.3 ps  hold     7.6 ps  tns       0.0 ps
+   eco: hold repair    fast  setup   111.1 ps  tns       0.0 ps  hold     5.0 ps  tns       0.0 ps
+   eco: 515 new cells, 345 resized
+   eco: 2038 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, SS unless named)
+     - B8 routed
+     - After E1's repairs, before routing
+   * - Setup WNS / TNS
+     - -42.2 ps / -0.46 ns (87 endpoints)
+     - -21.3 ps / -0.08 ns (14)
+   * - Hold WNS, SS / FF
+     - -8.1 / -11.0 ps
+     - +7.6 / +5.0 ps
+   * - Slew violations
+     - 470
+     - 37
+   * - Cells changed
+     - 
+     - 515 new, 345 resized, 2,038 nets to route
+
+The setup repair stops at its iteration cap with 14 endpoints left, all on
+the stage-2 generator's port count into the pool entries, launched behind
+the balance's delay buffers (``runs/b8_worst_paths.txt``). The 37 slew
+misses left are nets that ``repair_design`` counts as repaired on their
+placement estimate. These figures were not confirmed by sign-off, because
+the changed nets were never routed.
+
+Tool traps on the way
+---------------------
+
+- With ``global_route -start_incremental`` before the repairs, as in B6,
+  the setup repair's first buffering move stopped with ``RSZ-0074 Failed to
+  build tree from global routes for pin
+  'u_sched.u_gen2.port_count[1]_reg/QN' ... found route to 1 pins, expected
+  4``; after dropping the guides, ``repair_design`` stopped the same way on
+  another net. On a routed design the global router takes its routes from
+  the detailed wires, and they do not reach every pin.
+- Without it, the first threshold swap crashed the global router
+  (``grt::GlobalRouter::addDirtyNet`` from ``GRouteDbCbk::instItermsDirty``),
+  because ``repair_timing`` sets the parasitics source to detailed routing
+  whenever the design is routed, and then updates an incremental global
+  route that the session never started.
+- ``flow/eco.tcl`` therefore hides the routed state from ``repair_timing``
+  during the repairs: the changed nets are estimated from placement and the
+  others keep their extracted parasitics. This worked, with the figures
+  above.
+- With repairs and routing in one session, the kernel stopped the process
+  at 47 GB in the router's first pass, so routing moved to
+  ``flow/eco_route.tcl``.
+
+Routing of the changed nets
+---------------------------
+
+Nets that keep their wires count as routed in the router, whose first three
+passes then route only the others. Pin access ran for 6,166 pins of the new
+and moved cells only, and track assignment took a few seconds. The first
+pass still failed:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     26477
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 1136201 violations.
+       Completing 30% with 1738316 violations.
+
+With the main routing's guides kept for the unchanged nets (1,272,977
+guides), the first pass gave the same 1,136,189 violations at 20% and
+reached 42 GB at 8 threads. Both runs were stopped there. B6's attempt, with
+fresh guides for every net, had failed the same way (921,466 at 20%). The
+violations come from the wires that were read back from the database, not
+from the 2,038 changed nets, which the router had not yet reached in most
+of the die; which rule they break was not read.
+
+What follows
+------------
+
+The repairs are kept as the stage ``6_1_eco_repair`` (``make eco`` builds
+it and then tries the routing). Routing them needs either the main
+routing's own session, where the router keeps its shapes, or a router that
+reads its own wires back cleanly. The first costs a full detailed routing
+run with both corners' timing in the same process, more memory than the
+machine has at 12 threads. Until then hold, slew and setup after routing
+stay as B8 left them, in ``signoff/pending``.
