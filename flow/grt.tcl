@@ -53,10 +53,11 @@ puts [format "route: after setup repair, slow setup %.1f ps" [sta::worst_slack -
 # Repair the hold misses left after the tree
 # Most hold is repaired after the clock tree, on placement parasitics. On
 # global-route parasitics the repair inserted about 20 buffers a minute in
-# run B1, so it is capped at 1% of the cells here, for the few misses that
-# the routes add (12.3 ps at FF, 47 ps in total, in run B7).
-set route_hold_margin_ps 10
-if {[catch {repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent 1 -verbose} message]} {
+# run B1, so it is capped at 2% of the cells here. The margin adds what
+# hold lost from global routing to the extracted wires in run B8 (16 ps at
+# SS, 12 ps at FF) to the 10 ps used before.
+set route_hold_margin_ps 25
+if {[catch {repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent 2 -verbose} message]} {
   puts "route: hold repair stopped: $message"
 }
 

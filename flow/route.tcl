@@ -10,13 +10,13 @@ set route_far_from_closure 1
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Route in detail
-# The layers come from set_routing_layers above. The router stops after the
-# pass numbered route_end_iteration, so that a run that does not converge
-# still leaves a database and a violation report. Passes count from 0. The
-# first three rip up and route the whole die (27 and 40 minutes for the
-# first two at 12 threads in run B6, which stopped there with 5,832
-# violations); the later ones work only where violations are left.
-set route_end_iteration 4
+# The layers come from set_routing_layers above. Passes count from 0. The
+# first three rip up and route the whole die (28, 36 and 20 minutes at 12
+# threads in run B8); the later ones work only where violations are left
+# (11 minutes for the fourth, under 2 for the fifth), so the router runs
+# until it is clean or reaches the last pass. Run B8 stopped after the fifth
+# with 33 violations.
+set route_end_iteration 30
 set drc_report $report_dir/6_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
