@@ -43,14 +43,15 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # Time the clock-to-output tables again
   # write_timing_model takes the driver's delay at each table load alone and
   # leaves out the port net's own wire, which made the model up to 16 ps
-  # early at the header outputs. Each entry is timed again on the routed
-  # block with that load on the port, as the model builder times it, without
-  # derates or port delays other than the output delay.
+  # early at the header outputs and gave the driver's slew, not the port's.
+  # Each entry is timed again on the routed block with that load on the
+  # port, as the model builder times it, without derates.
   set handle [open $written]
   set lines [split [read $handle] \n]
   close $handle
   set tables {}
   set pin ""
+  set timing_type ""
   foreach line $lines {
     if {[regexp {^\s+pin\("(.*)"\) \{$} $line -> pin]} {
     } elseif {[regexp {related_pin : "(\S+)";} $line -> related]} {
@@ -63,47 +64,120 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set loads [lsort -real -unique [concat {*}[dict values $tables]]]
   set ports [lsort -unique [lmap key [dict keys $tables] {lindex $key 0}]]
   puts "views: timing [llength $ports] outputs again at [llength $loads] loads"
+
+  # Copy the parasitics of the output nets
+  # OpenSTA keeps the reduced parasitics of a net after set_load changes its
+  # load, so the output nets are annotated again at each load, from a SPEF
+  # that holds them and the names that they use.
+  set spef [open $views_dir/${design}_$corner.spef]
+  set header {}
+  set nets {}
+  set used {}
+  set section ""
+  set port_lines ""
+  set state header
+  while {[gets $spef line] >= 0} {
+    if {$state eq "header"} {
+      if {[string match {\*NAME_MAP*} $line]} {
+        set state map
+      } else {
+        append header $line \n
+      }
+    } elseif {$state eq "map" && [string match {\*D_NET*} $line]} {
+      set state nets
+    } elseif {$state eq "map" && [string match {\*PORTS*} $line]} {
+      set state ports
+    } elseif {$state eq "ports"} {
+      if {[string match {\*D_NET*} $line]} {
+        set state nets
+      } else {
+        append port_lines $line \n
+        continue
+      }
+    }
+    if {$state eq "nets"} {
+      append section $line \n
+      if {[string match {\*END*} $line]} {
+        if {[regexp -line {^\*P (\S+) O} $section -> port] && $port in $ports} {
+          append nets $section \n
+          foreach {all id} [regexp -all -inline {\*([0-9]+)[ :]} $section] {
+            dict set used $id 1
+          }
+        }
+        set section ""
+      }
+    }
+  }
+  close $spef
+  set spef [open $views_dir/${design}_$corner.spef]
+  set name_map "*NAME_MAP\n"
+  while {[gets $spef line] >= 0} {
+    if {[string match {\*D_NET*} $line] || [string match {\*PORTS*} $line]} {
+      break
+    }
+    if {[regexp {^\*([0-9]+) } $line -> id] && [dict exists $used $id]} {
+      append name_map $line \n
+    }
+  }
+  close $spef
+  set port_spef $build_dir/views_${corner}_ports.spef
+  set output [open $port_spef w]
+  puts $output "$header$name_map\n*PORTS\n$port_lines\n$nets"
+  close $output
+
   unset_timing_derate
   set arrivals {}
   foreach load $loads {
-    set_load $load [get_ports $ports]
+    set_load -pin_load $load [get_ports $ports]
+    read_spef $port_spef
+    set timed {}
     dict for {key index} $tables {
       lassign $key port clock table
       if {$load ni $index} {
         continue
       }
       set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
-      set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay max \
-        -group_path_count 1 -endpoint_path_count 1]
-      if {![llength $ends]} {
-        error "no path from $clock to $port for its $table table"
+      if {![dict exists $timed $port $clock $edge]} {
+        set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay max \
+          -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+          error "no path from $clock to $port for its $table table"
+        }
+        set delay [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+        set slew [get_property [get_ports $port] slew_max_$edge]
+        dict set timed $port $clock $edge [list $delay $slew]
       }
-      set path_end [lindex $ends 0]
-      if {[string match cell_* $table]} {
-        set value [sta::time_sta_ui [$path_end data_arrival_time]]
-      } else {
-        set value [sta::time_sta_ui [[$path_end vertex] slew $edge max]]
-      }
-      dict lappend arrivals $key [format %.5f $value]
+      lassign [dict get $timed $port $clock $edge] delay slew
+      dict lappend arrivals $key [format %.5f [expr {[string match cell_* $table] ? $delay : $slew}]]
     }
   }
 
   # Write the model with the new tables
+  # The tables now hold the port net's own load, and OpenSTA adds an output
+  # pin's capacitance to the load that it looks up, so the output pins get
+  # none.
   set output [open $views_dir/${design}_$corner.lib w]
   set pin ""
+  set direction ""
   set timing_type ""
   set largest 0.0
+  set largest_slew 0.0
   foreach line $lines {
     if {[regexp {^\s+pin\("(.*)"\) \{$} $line -> pin]} {
+    } elseif {[regexp {^\s+direction : (\S+);} $line -> direction]} {
+    } elseif {[regexp {^(\s+)capacitance : } $line -> indent] && $direction eq "output"} {
+      set line "${indent}capacitance : 0.0000;"
     } elseif {[regexp {related_pin : "(\S+)";} $line -> related]} {
     } elseif {[regexp {timing_type : (\S+);} $line -> timing_type]} {
     } elseif {[regexp {^\s+(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
     } elseif {[regexp {^(\s+)values\("(.*)"\);} $line -> indent old] && $timing_type eq "rising_edge"
               && [dict exists $arrivals [list $pin $related $table]]} {
       set new [dict get $arrivals [list $pin $related $table]]
-      if {[string match cell_* $table]} {
-        foreach before [split $old ,] after $new {
+      foreach before [split $old ,] after $new {
+        if {[string match cell_* $table]} {
           set largest [expr {max($largest, $after - $before)}]
+        } else {
+          set largest_slew [expr {max($largest_slew, $after - $before)}]
         }
       }
       set line "${indent}values(\"[join $new ,]\");"
@@ -111,8 +185,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
     puts $output $line
   }
   close $output
-  file delete $written
-  puts "views: clock-to-output delays moved by up to [format %.2f $largest] ps"
+  file delete $written $port_spef
+  puts "views: clock-to-output delays moved by up to [format %.2f $largest] ps, output slews by up to [format %.2f $largest_slew] ps"
   puts "views: wrote $views_dir/${design}_$corner.lib"
   exit
 }
@@ -214,11 +288,15 @@ if {[info exists ::env(VIEW_MODE)]} {
     return [list $command [lsort $flags] $groups]
   }
 
-  # Find the source exception that a written one came from
-  # write_sdc can split or merge the objects of one command, so a written
-  # exception matches a source one whose objects include its own.
-  proc source_of {key} {
+  # Find the source exceptions that a written one came from
+  # write_sdc can split the objects of one command or merge commands that
+  # differ only in their objects, so a written exception comes from every
+  # source exception of its kind that shares objects with it, and together
+  # they must cover its objects.
+  proc sources_of {key} {
     lassign $key command flags groups
+    set indices {}
+    set covered {}
     set index -1
     foreach source $::sources {
       incr index
@@ -226,19 +304,32 @@ if {[info exists ::env(VIEW_MODE)]} {
       if {$source_command ne $command || $source_flags ne $flags || [dict keys $source_groups] ne [dict keys $groups]} {
         continue
       }
-      set inside 1
+      set shared 1
       dict for {option names} $groups {
-        foreach name $names {
-          if {$name ni [dict get $source_groups $option]} {
-            set inside 0
+        set common [lmap name $names {expr {$name in [dict get $source_groups $option] ? $name : [continue]}}]
+        if {![llength $common]} {
+          set shared 0
+        }
+      }
+      if {$shared} {
+        lappend indices $index
+        dict for {option names} $groups {
+          foreach name $names {
+            if {$name in [dict get $source_groups $option]} {
+              dict set covered $option $name 1
+            }
           }
         }
       }
-      if {$inside} {
-        return $index
+    }
+    dict for {option names} $groups {
+      foreach name $names {
+        if {![dict exists $covered $option $name]} {
+          return {}
+        }
       }
     }
-    return -1
+    return $indices
   }
 
   # Check every exception written in the constraints
@@ -257,19 +348,18 @@ if {[info exists ::env(VIEW_MODE)]} {
     close $handle
   }
 
+  if {$missing} {
+    error "$missing exceptions in the constraints have no written reason"
+  }
+
   set sources {}
   foreach exception $exceptions {
     lassign $exception command file line arguments
     set reason [expr {$file eq "" ? {} : [reason_above $file $line]}]
     if {![llength $reason]} {
-      puts "views: [file tail $file]:$line $command has no written reason"
-      incr missing
-      continue
+      error "$command $arguments has no written reason"
     }
     lappend sources [list [exception_key $command $arguments] $reason "[file tail $file]:$line"]
-  }
-  if {$missing} {
-    error "$missing exceptions of the $mode mode have no written reason"
   }
 
   # Write the constraints with their reasons
@@ -299,18 +389,28 @@ if {[info exists ::env(VIEW_MODE)]} {
   foreach line $commands {
     set joined [string map [list \\\n " "] $line]
     if {[regexp {^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing|set_clock_groups)\M(.*)$} $joined -> command rest]} {
-      set index [source_of [exception_key $command [uplevel #0 "list $rest"]]]
-      if {$index < 0} {
+      set indices [sources_of [exception_key $command [uplevel #0 "list $rest"]]]
+      if {![llength $indices]} {
         puts "views: no source exception matches: $joined"
         incr unmatched
       } else {
-        lassign [lindex $sources $index] key reason origin
-        puts $output ""
-        foreach text $reason {
-          puts $output "# $text"
+        set reasons {}
+        set origins {}
+        foreach index $indices {
+          lassign [lindex $sources $index] key reason origin
+          if {$reason ni $reasons} {
+            lappend reasons $reason
+          }
+          lappend origins $origin
+          dict set used $index 1
         }
-        puts $output "# (from $origin)"
-        dict set used $index 1
+        puts $output ""
+        foreach reason $reasons {
+          foreach text $reason {
+            puts $output "# $text"
+          }
+        }
+        puts $output "# (from [join $origins {, }])"
         incr carried
       }
     }
