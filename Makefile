@@ -146,16 +146,42 @@ $(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
 
-# finish.tcl writes 6_final.{odb,def,v,gds} and build/views/pcl.{lef,v,sdc}, pcl_{slow,fast}.spef;
-# each corner's timing model is then written in a session of its own
+# finish.tcl writes 6_final.{odb,def,v,gds}
 $(FLOW)/6_final.odb: $(FLOW)/6_final.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_view_$$corner.log; \
-	done
 
-views: $(FLOW)/6_final.odb $(REPORTS)/6_final.png
+# Hand-off views, all from 6_final.odb into the views folder beside FLOW
+# The layout, netlist, abstract, SPEF, pin order and chains come first, then
+# each mode's SDC and each corner's timing model in a session of its own.
+VIEWS := $(patsubst %/,%,$(dir $(FLOW)))/views
+VIEW_FIRST := $(addprefix $(VIEWS)/pcl,.gds .v .lef _slow.spef _fast.spef _pins.txt _scan_chains.txt)
+VIEW_MODES := $(VIEWS)/pcl_func.sdc $(VIEWS)/pcl_shift.sdc
+VIEW_MODELS := $(VIEWS)/pcl_slow.lib $(VIEWS)/pcl_fast.lib
+
+$(VIEW_FIRST) &: $(FLOW)/6_final.odb flow/views.tcl $(COMMON) $(CONSTRAINTS)
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/6_views.log
+
+$(VIEWS)/pcl_%.sdc: $(VIEWS)/pcl_slow.spef flow/views.tcl $(COMMON) constraints/pcl_common.tcl constraints/pcl_%.sdc
+	VIEW_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/6_views_$*.log
+
+$(VIEWS)/pcl_%.lib: $(VIEWS)/pcl_func.sdc $(VIEWS)/pcl_%.spef flow/views.tcl $(COMMON)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/6_views_$*.log
+
+# The timing model against the routed block at each corner
+$(REPORTS)/timing_model_check.txt: $(VIEW_MODELS) $(VIEW_FIRST) $(VIEWS)/pcl_func.sdc scripts/check_timing_model.tcl
+	@failed=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner sta -no_init -no_splash -exit -threads $(THREADS) scripts/check_timing_model.tcl 2>&1 | \
+	    tee $(LOGS)/check_timing_model_$$corner.log | grep -v "^Warning" || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then grep -h -A200 "^port " $(LOGS)/check_timing_model_{slow,fast}.log > $@; else exit 1; fi
+
+.PHONY: check-timing-model
+check-timing-model: $(REPORTS)/timing_model_check.txt
+
+views: $(VIEW_FIRST) $(VIEW_MODES) $(VIEW_MODELS) $(REPORTS)/timing_model_check.txt $(REPORTS)/6_final.png
 
 # Picture of the routed layout
 $(REPORTS)/6_final.png: $(FLOW)/6_final.odb flow/image.tcl flow/image.py
@@ -194,7 +220,7 @@ check-power-sources: $(FLOW)/3_pdn.odb
 # Full sign-off from a clean checkout
 # The project's own checks run first, and signoff runs whatever they give;
 # the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-power-sources clock-report scan-sim fourstate-sim
+OWN_CHECKS := check-floorplan check-power-sources clock-report scan-sim fourstate-sim views
 signoff: $(FLOW)/6_final.odb
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
