@@ -25,7 +25,10 @@ if {![info exists ::env(CLOCK_CORNER)]} {
   }
   set out [open $table w]
   puts $out "Late clock arrival with OCV at the sinks of $database, in ps."
+  puts $out "Free registers hang on the free-running tree, gated ones behind a clock gate."
   puts $out "An sram-local row gives each SRAM's arrival less the mean of the registers within 25 um of its clock pin."
+  puts $out "A pairs row gives the capture clock's arrival less the launch clock's on each endpoint's worst path"
+  puts $out "(setup paths at SS, hold paths at FF)."
   puts $out ""
   puts $out [format "%-6s %-5s %-10s %6s %8s %8s %8s %8s" corner clock sinks count min mean max skew]
   foreach row $rows {
@@ -90,18 +93,53 @@ proc row {corner clock kind values} {
   return [format "%-6s %-5s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $corner $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 
-# Measure registers, SRAMs, and each SRAM against the registers around its clock pin
+# Find the clock gate above a clock net, or "" for the free-running tree
+proc gate_above {net} {
+  global gate_of_net
+  if {[info exists gate_of_net($net)]} {
+    return $gate_of_net($net)
+  }
+  set gate ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set gate [gate_above [$iterm getNet]]
+          break
+        }
+      }
+    }
+  }
+  set gate_of_net($net) $gate
+  return $gate
+}
+
+# Measure registers by group, SRAMs, and each SRAM against the registers around its clock pin
 set rows {}
 set macro_pins [get_pins -quiet */clk]
 set neighbour_um 25.0
 foreach clock {clk pclk} {
   set registers {}
+  set free {}
+  set gated {}
   set places {}
   foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
     set value [arrival $pin]
-    if {$value ne "" && [lsearch -exact $macro_pins $pin] < 0} {
-      lappend registers $value
-      lappend places [list {*}[location $pin] $value]
+    if {$value eq "" || [lsearch -exact $macro_pins $pin] >= 0} {
+      continue
+    }
+    lappend registers $value
+    lappend places [list {*}[location $pin] $value]
+    set clock_arrival([get_full_name $pin]) $value
+    set clock_of([get_full_name $pin]) $clock
+    if {[gate_above [[sta::sta_to_db_pin $pin] getNet]] eq ""} {
+      lappend free $value
+    } else {
+      lappend gated $value
     }
   }
   set macros {}
@@ -124,12 +162,32 @@ foreach clock {clk pclk} {
       lappend offsets [expr {$value - [tcl::mathop::+ {*}$near] / [llength $near]}]
     }
   }
-  foreach kind {registers macros offsets} label {registers srams sram-local} {
+  foreach kind {registers free gated macros offsets} label {registers free gated srams sram-local} {
     if {[llength [set $kind]]} {
       lappend rows [row $corner $clock $label [set $kind]]
     }
   }
 }
+
+# Measure the skew between registers that exchange data
+# Each endpoint's worst path gives one pair, the capture clock pin's arrival
+# less the launch clock pin's. Setup pairs are read at SS, hold pairs at FF.
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set pairs {}
+foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+  set launch "[file dirname [get_full_name [get_property $path startpoint]]]/CLK"
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set capture "[file dirname $endpoint]/CLK"
+  if {[info exists clock_arrival($launch)] && [info exists clock_arrival($capture)]
+      && $clock_of($capture) eq $clock_of($launch)} {
+    lappend pairs [expr {$clock_arrival($capture) - $clock_arrival($launch)}]
+  }
+}
+if {![llength $pairs]} {
+  error "no register pairs found on the $delay paths"
+}
+lappend rows [row $corner clk "pairs-$delay" $pairs]
+puts "clock: $corner corner, [llength $pairs] register pairs on $delay paths"
 
 set out [open $::env(CLOCK_PART) w]
 puts $out [join $rows "\n"]
