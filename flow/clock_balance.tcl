@@ -1,4 +1,4 @@
-# Clock gate balance
+# Clock gate balance report
 
 # Find the clock gate above a clock net, or "root" for the free-running tree
 proc clock_gate_above {net} {
@@ -126,77 +126,17 @@ proc report_clock_balance {label sinks} {
 }
 
 # Time the tree as built
-# One BUFx12 ahead of a gate's CLK pin adds about 27 ps at SS, as the tree
-# builder's own delay buffers did in run B6.
-set balance_step_ps 27.0
 set balance_radius_um 50.0
 set balance_sram_radius_um 25.0
-set balance_count 0
 estimate_parasitics -placement
 set sinks [clock_sinks]
-report_clock_balance before $sinks
+report_clock_balance built $sinks
 
-# Delay the early clock gates
-# The tree builder balances each gated branch as a whole against the
-# free-running tree, and in run B6 some gates near the hub were up to 90 ps
-# ahead of the free-running registers around them. A chain of clock buffers
-# goes ahead of each early gate's CLK pin, sized to the gate's mean shortfall
-# against the free-running registers within 50 um. Each pass times the tree
-# again, and a gate below another early gate waits for the next pass.
-# Late gates, up to 64 ps behind, are left alone. Delaying the free-running
-# tree by one buffer to meet them made setup and hold after repair worse.
-for {set pass 1} {$pass <= 4} {incr pass} {
-  lassign [clock_gate_shortfalls $sinks $balance_radius_um $balance_sram_radius_um] free_mean shortfalls
-  set early {}
-  foreach entry $shortfalls {
-    lassign $entry gate kind shortfall
-    set steps [expr {int(round($shortfall / $balance_step_ps))}]
-    if {$steps >= 1} {
-      dict set early $gate $steps
-    }
-  }
-  set delayed 0
-  set inserted 0
-  dict for {gate steps} $early {
-    set clock_pin [[$block findInst $gate] findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-      error "clock gate $gate has no CLK pin"
-    }
-    if {[dict exists $early [clock_gate_above [$clock_pin getNet]]]} {
-      continue
-    }
-    lassign [$clock_pin getAvgXY] found x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    # Name buffers and nets apart
-    # With one prefix for both, the SPEF's name map gave a net and a buffer
-    # the same name, and reading it back lost the net's inner nodes (run B8).
-    for {set step 0} {$step < $steps} {incr step} {
-      insert_buffer -buffer_cell $clock_buffer -load_pins [sta::find_pin "$gate/CLK"] \
-        -location $location -buffer_name clkdelay_buf -net_name clkdelay_net
-      set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
-      if {[[$buffer getMaster] getName] ne $clock_buffer} {
-        error "no $clock_buffer was inserted ahead of $gate"
-      }
-      [[$buffer findITerm Y] getNet] setSigType CLOCK
-      incr balance_count
-      incr inserted
-    }
-    incr delayed
-  }
-  puts "cts: balance pass $pass, $delayed clock gates delayed by $inserted buffers"
-  if {!$inserted} {
-    break
-  }
-  estimate_parasitics -placement
-  set sinks [clock_sinks]
-}
 
-# Report the balance
-report_clock_balance after $sinks
+# Report each gate against the registers around it
 lassign [clock_gate_shortfalls $sinks $balance_radius_um $balance_sram_radius_um] free_mean shortfalls
 foreach kind {registers sram} {
   set offsets [lmap entry $shortfalls {expr {[lindex $entry 1] eq $kind ? -[lindex $entry 2] : [continue]}}]
   puts [format "cts: %s gates against the registers around them: min %.1f  mean %.1f  max %.1f ps" $kind \
     [tcl::mathfunc::min {*}$offsets] [mean $offsets] [tcl::mathfunc::max {*}$offsets]]
 }
-puts "cts: $balance_count clock delay buffers"

@@ -1,7 +1,12 @@
 # Clock tree
 source flow/load.tcl
 read_db $build_dir/4_1_scan.odb
-read_timing {slow fast}
+
+# Load the slow corner alone
+# The tree is balanced at SS. The builder's latency balance takes the first
+# arrival that it finds at each sink, which with two corners loaded can be
+# either corner's.
+read_timing
 set_parasitics
 read_constraints
 set block [ord::get_db_block]
@@ -83,6 +88,40 @@ foreach inst [$block getInsts] {
 puts "cts: $moved SRAM clock gates moved to their clock pins as $sram_gate"
 detailed_placement
 
+# Move each register clock gate to its sinks' centroid
+# The placer puts a gate near its enable logic, which in run B8 left register
+# gates up to 66 um from their sinks' centroid.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sink_x 0.0
+  set sink_y 0.0
+  set sinks 0
+  set macro 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sink_x [expr {$sink_x + $x}]
+      set sink_y [expr {$sink_y + $y}]
+      incr sinks
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+  }
+  if {$macro || !$sinks} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($sink_x / $sinks - [$master getWidth] / 2.0)}] \
+    [expr {round($sink_y / $sinks - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  incr centred
+}
+puts "cts: $centred register clock gates moved to their sinks' centroid"
+
 # Upsize the clock gates
 # Synthesis maps every clock gate to ICGx1. In run B3 the gated branches then
 # reached their registers 95 to 215 ps after the gate's clock pin (112
@@ -101,9 +140,17 @@ puts "cts: $upsized clock gates upsized to $sram_gate"
 detailed_placement
 
 # Build the trees
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# The builder puts the clock gates on a tree of their own and then balances
+# each gated branch by its mean arrival with delay buffers. That tree's leaves
+# are held to the register tree's 50 um, because with the default clustering
+# they spanned up to 168 um in run B8.
+set gate_cluster_size 10
+set gate_cluster_um 50
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_um \
+  -repair_clock_nets -dont_use_dummy_load
 
-# Balance the clock gates against nearby registers
+# Report the gated branches against nearby registers
 source flow/clock_balance.tcl
 
 # Route the tree's trunk on the upper layers at double spacing
