@@ -153,6 +153,13 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
 # Report the gated branches against nearby registers
 source flow/clock_balance.tcl
 
+# Order the scan chains by clock leaf
+# In run B8, 8,515 of the 13,923 hold buffers of the repair after the tree
+# sat on paths that end only at scan inputs, because chains stitched by
+# location join flops of different leaves and gates.
+set scan_by_leaf 1
+source flow/scan_stitch.tcl
+
 # Route the tree's trunk on the upper layers at double spacing
 # The rule goes on the nets between the root and the last buffers or clock
 # gates. The leaf nets, which reach the registers' and SRAMs' clock pins on M1

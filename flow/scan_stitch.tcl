@@ -1,9 +1,14 @@
 # Scan chain stitching
-source flow/load.tcl
-read_db $build_dir/4_place.odb
-read_timing
-set_parasitics
-read_constraints
+# The tree stage sources this script again with scan_by_leaf set, on its
+# loaded database, to order the chains once more by clock leaf.
+set scan_by_leaf [expr {[info exists scan_by_leaf] && $scan_by_leaf}]
+if {!$scan_by_leaf} {
+  source flow/load.tcl
+  read_db $build_dir/4_place.odb
+  read_timing
+  set_parasitics
+  read_constraints
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -215,11 +220,37 @@ proc cut {units chains} {
   return $result
 }
 
+# Group units by the clock net at their first flop
+# After the tree each group holds one leaf buffer's or clock gate's sinks. A
+# leaf is ordered as one unit at its sinks' centroid and carries its own flops
+# in serpentine order, so that neighbours in a chain share a leaf.
+set leaf_band_um 10.8
+proc leaf_units {units} {
+  set leaves [dict create]
+  foreach unit $units {
+    set net [[[lindex $unit 2 0] findITerm CLK] getNet]
+    dict lappend leaves [$net getId] $unit
+  }
+  set result {}
+  dict for {id members} $leaves {
+    set x [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 1}]] / [llength $members]}]
+    set members [serpentine $members 1]
+    lappend result [list $x $y [concat {*}[lmap unit $members {lindex $unit 2}]] $members]
+  }
+  return $result
+}
+
 # Order the core flops
 # Three columns of equal flop count are walked up, down and up, so that
 # consecutive chains are neighbours and each chain covers a compact slab.
 set core_chains 15
-set core_units [lsort -real -index 0 [units_of [dict get $flops_by_clock clk]]]
+set core_units [units_of [dict get $flops_by_clock clk]]
+if {$scan_by_leaf} {
+  set core_units [leaf_units $core_units]
+  set band_um $leaf_band_um
+}
+set core_units [lsort -real -index 0 $core_units]
 set total [flop_count $core_units]
 set columns {}
 set column {}
@@ -236,6 +267,12 @@ lappend columns $column
 set ordered {}
 foreach column $columns upward {1 0 1} {
   lappend ordered {*}[serpentine $column $upward]
+}
+
+# Cut at flops, not at leaves
+if {$scan_by_leaf} {
+  set ordered [concat {*}[lmap leaf $ordered {lindex $leaf 3}]]
+  set band_um 3.24
 }
 set chains [cut $ordered $core_chains]
 
@@ -258,6 +295,47 @@ proc input_driver {inst} {
 
 proc is_tie {iterm} {
   return [expr {$iterm ne "" && [string match TIELO* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Take the chains apart
+# Every SI pin and every scan_out buffer's input is freed. The buffers that
+# then drive nothing, which the first stitch's repair put on long scan nets,
+# are removed with their nets.
+if {$scan_by_leaf} {
+  set freed {}
+  foreach inst [concat {*}[dict values $flops_by_clock]] {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend freed [[$si getNet] getName]
+      $si disconnect
+    }
+  }
+  for {set index 0} {$index < 16} {incr index} {
+    set driver [net_driver [[$block findBTerm "scan_out\[$index\]"] getNet]]
+    set input [[$driver getInst] findITerm A]
+    lappend freed [[$input getNet] getName]
+    $input disconnect
+  }
+  set removed 0
+  while {[llength $freed]} {
+    set net [$block findNet [lindex $freed 0]]
+    set freed [lrange $freed 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      lappend freed [[$input getNet] getName]
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "scan: chains taken apart, $removed scan buffers removed"
 }
 
 # Stitch the chains
@@ -290,7 +368,9 @@ foreach chain $chains {
   # The port keeps its buffer, whose input moves from the tie cell to the chain.
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
   set driver [net_driver [$scan_out getNet]]
-  if {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL" && [is_tie [input_driver [$driver getInst]]]} {
+  if {$scan_by_leaf} {
+    [[$driver getInst] findITerm A] connect $net
+  } elseif {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL" && [is_tie [input_driver [$driver getInst]]]} {
     lappend ties [[input_driver [$driver getInst]] getInst]
     set input [[$driver getInst] findITerm A]
     $input disconnect
@@ -358,12 +438,15 @@ if {[llength $chains] > 16 || $spread > 2} {
 puts "scan: $stitched flops in [llength $chains] chains, core chains within $spread flops of each other"
 
 # Repair the new nets and legalize
+# After the tree, the tree stage legalizes.
 estimate_parasitics -placement
 repair_design
-detailed_placement
-if {[catch {check_placement -verbose} message]} {
-  error "placement is not legal after stitching: $message"
-}
-global_connect
+if {!$scan_by_leaf} {
+  detailed_placement
+  if {[catch {check_placement -verbose} message]} {
+    error "placement is not legal after stitching: $message"
+  }
+  global_connect
 
-write_stage 4_1_scan
+  write_stage 4_1_scan
+}
