@@ -205,7 +205,7 @@ Modes and scan
 The modes are ``func`` and ``shift``. The shift mode holds ``test_mode`` and
 ``scan_en`` at 1 and clocks both ports at 5 ns. Scan uses 16 chains, 15
 balanced chains on ``clk`` and one on ``pclk``, stitched by location after
-placement. Flops are swapped for ASAP7 SDFH scan flops before placement.
+placement and ordered again by clock leaf once the tree is built. Flops are swapped for ASAP7 SDFH scan flops before placement.
 These have only a QN output, so every chain inverts between flops. No chain
 ends on a synchronizer's first stage. Clock gates are ICG cells whose test
 enable is ``scan_en``.
@@ -259,6 +259,91 @@ The crossing between the clocks is bounded by ``set_max_delay
 -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``,
 because each toggle's data is held for at least two cycles of the receiving
 clock before it is used.
+
+Clock tree
+----------
+
+The ``clk`` tree reaches 16,340 registers and the clock pins of the 24 SRAMs.
+8,572 of the registers stand behind 146 register clock gates, and every SRAM
+behind the gate in its wrapper. ``pclk`` reaches 104 registers. The tree
+starts at one ``BUFx12_ASAP7_75t_L`` at the centroid of the hub's registers
+and uses that buffer throughout, routed on M4 to M7.
+
+Skew budget
+~~~~~~~~~~~
+
+Skew matters between registers that exchange data. At SS a capture clock
+that is early comes off the path's setup budget. At FF a capture clock that
+is late comes off its hold slack, and a short path that lacks slack needs
+one ``BUFx2_ASAP7_75t_R`` for each 14 ps, which is the delay of that hold
+buffer at FF. The shortest paths are the scan connections, where a QN pin
+drives the next flop's SI pin directly.
+
+.. list-table:: Hold on a direct QN to SI connection at FF
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - ``SDFHx1_ASAP7_75t_L`` clock to QN, light load
+     - 26 ps
+   * - SI hold time
+     - about 4 ps
+   * - Hold uncertainty
+     - 8 ps
+   * - Slack at zero skew, both flops on one clock leaf
+     - 14 ps
+   * - 5% derate on about 150 ps of unshared clock path
+     - 8 ps
+   * - Slack left for skew, flops on different leaves
+     - 6 ps
+
+A scan connection between two leaves therefore needs a hold buffer unless
+the leaves lie within 6 ps of each other at FF, which no tree of this size
+keeps everywhere. Neighbours in a chain must share a clock leaf, which
+leaves them 14 ps of hold slack without a buffer. A functional path has at
+least one or two gates between its registers, 15 to 30 ps at FF, so a
+register pair that exchanges data may differ by 20 ps at FF before most of
+its short paths need a buffer. The tree's delay at SS is about 1.6 times
+that at FF (376 and 227 ps of mean insertion in run B8), which gives 35 ps
+at SS, 4% of the period. Registers far apart exchange data only over long
+wires, whose own delay covers hold, so the whole tree may spread over about
+twice the pair budget at SS.
+
+.. list-table:: Skew budget for ``clk``
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - Neighbours in a scan chain
+     - one clock leaf
+     - one clock leaf
+   * - Registers that exchange data
+     - 35 ps
+     - 20 ps
+   * - All registers and SRAMs
+     - 60 ps
+     - 35 ps
+
+You read these figures with ``make clock-report``. Its ``pairs`` rows give, for
+each endpoint's worst path, the capture clock's arrival less the launch
+clock's, setup paths at SS and hold paths at FF, and its ``registers`` row
+gives the global spread.
+
+Building the tree
+~~~~~~~~~~~~~~~~~
+
+``flow/cts.tcl`` builds the tree at SS, with the slow corner alone loaded.
+Before the tree is built, each SRAM's gate is placed at the SRAM's clock
+pin, each register gate at its sinks' centroid, and every gate is sized to
+``ICGx4_ASAP7_75t_R``. The builder puts the gates' clock pins on a tree of
+their own, whose leaves are held to 10 gates within 50 um, and balances each
+gated branch against the free-running registers with delay buffers of its
+own. Once the tree stands, the scan chains are ordered again by clock leaf
+(``flow/scan_stitch.tcl``): the flops are grouped by the clock net at their
+clock pin, and the groups are walked in the same three columns as the first
+stitch, so the 16 chains keep their ports, lengths and clocks. The nets from
+the root to the last buffers or gates are then routed at double spacing.
 
 Floorplan
 ---------
