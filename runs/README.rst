@@ -209,3 +209,13 @@ beside this file give the cause and fix of each run that decided something.
      - 33 (router)
      - 15,483 (placed)
      - :doc:`b8_repaired_route`
+   * - C1
+     - 3a4c1fa (placement and scan of B8)
+     - clock tree and its repair
+     - -43.0
+     - -0.82
+     - +8.3 (SS), +3.9 (FF)
+     - not run
+     - not run
+     - not read
+     - :doc:`c1_clock_tree`
