@@ -192,7 +192,8 @@ for the first 740 iterations), which the repair then moved past.
 Trials that did not help
 ------------------------
 
-Each ran on the same inputs at the tree stage.
+Each ran on the same inputs at the tree stage, with the slow corner alone
+and the gates at their sinks' centroid.
 
 - ``-no_insertion_delay -balance_levels``: the gates' clock pins joined the
   register tree, and the level balance added no buffer. The gated registers
@@ -203,6 +204,10 @@ Each ran on the same inputs at the tree stage.
   the buffer whose arrival its registers needed (196 moves in two passes):
   the long wires loaded the upper levels, and the free-running registers
   spread from 448 to 659 ps.
+- The same with a ``BUFx12`` tap at the chosen buffer ahead of each moved
+  gate (236 moves in two passes): the gates came within -45 to +53 ps of the
+  registers around them, but the registers spread from 418.6 to 576.5 ps,
+  the free-running ones alone over 101 ps.
 
 Not checked
 -----------
