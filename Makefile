@@ -92,7 +92,7 @@ $(FLOW)/4_1_scan.hash: $(FLOW)/4_place.odb FORCE
 	@$(HASH) $@ flow/scan_stitch.tcl $(COMMON) $(CONSTRAINTS) $<
 
 $(FLOW)/5_1_cts_tree.hash: $(FLOW)/4_1_scan.odb FORCE
-	@$(HASH) $@ flow/cts.tcl flow/clock_balance.tcl $(COMMON) $(CONSTRAINTS) $<
+	@$(HASH) $@ flow/cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl $(COMMON) $(CONSTRAINTS) $<
 
 $(FLOW)/5_cts.hash: $(FLOW)/5_1_cts_tree.odb FORCE
 	@$(HASH) $@ flow/cts_repair.tcl $(COMMON) $(CONSTRAINTS) $<
@@ -140,6 +140,7 @@ $(FLOW)/6_route.odb: $(FLOW)/6_route.hash
 # of the nets that the repair changed
 $(FLOW)/6_1_eco_repair.odb: $(FLOW)/6_1_eco_repair.hash
 	@mkdir -p $(LOGS)
+	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco_repair.log
 
 $(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.hash
