@@ -23,6 +23,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed clock delay buffers renamed apart from their nets"
 
+# Extract the routed wires in a session of their own
+# The extractor rewrites the wires that it reads, and the router then found
+# ten thousand shorts and area violations in every 30 um square of them
+# (run E1). This session writes the SPEF and leaves the database alone. The
+# kit has one set of extraction rules, so both corners read the same SPEF.
+set eco_spef $build_dir/6_1_eco_routed.spef
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $eco_spef
+  puts "eco: wrote $eco_spef"
+  exit
+}
+
 # Take the repairs' parasitics from placement
 # On a routed design repair_timing takes the parasitics of the nets that it
 # changes from incremental global routes, which a fresh session cannot build
@@ -34,13 +48,6 @@ proc design_is_routed {args} {
   return 0
 }
 estimate_parasitics -placement
-
-# Extract the routed wires
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set eco_spef $build_dir/6_1_eco_routed.spef
-write_spef $eco_spef
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_spef
 }
