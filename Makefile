@@ -143,9 +143,19 @@ $(FLOW)/6_1_eco_repair.odb: $(FLOW)/6_1_eco_repair.hash
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco_repair.log
 
+# A pin that the router finds without access frees its neighbourhood's nets
+# for the next attempt, at most four times.
 $(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.hash
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
+	@pins=""; for attempt in 1 2 3 4; do \
+	  echo "eco: routing attempt $$attempt"; \
+	  if ECO_UNROUTE="$$pins" $(OPENROAD) flow/eco_route.tcl > $(LOGS)/6_1_eco_$$attempt.log 2>&1; then \
+	    cp $(LOGS)/6_1_eco_$$attempt.log $(LOGS)/6_1_eco.log; grep "^eco:" $(LOGS)/6_1_eco.log; exit 0; \
+	  fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/6_1_eco_$$attempt.log | head -1); \
+	  if [ -z "$$pin" ]; then tail -5 $(LOGS)/6_1_eco_$$attempt.log; exit 1; fi; \
+	  echo "eco: $$pin has no access point"; pins="$$pins $$pin"; \
+	done; exit 1
 
 # finish.tcl writes 6_final.{odb,def,v,gds}
 $(FLOW)/6_final.odb: $(FLOW)/6_final.hash

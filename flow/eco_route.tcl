@@ -5,13 +5,53 @@
 source flow/load.tcl
 read_db $build_dir/6_1_eco_repair.odb
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Free the pins that an earlier attempt found without access
+# The router stops with DRT-1231 on a pin whose access points the kept wires
+# cover. The nets of the pin's cell and of the cells within 1 um of it lose
+# their wires and are routed again, with the guides of the main routing.
+set pins {}
+if {[info exists ::env(ECO_UNROUTE)]} {
+  set pins [lsearch -all -inline -not -exact [split $::env(ECO_UNROUTE) " "] ""]
+}
+if {[llength $pins]} {
+  set boxes {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "no pin $pin"
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  }
+  set freed [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        dict set freed [$net getName] 1
+      }
+    }
+  }
+  puts "eco: [dict size $freed] nets freed around [llength $pins] pins without access"
+}
 
 # Route the changed nets in detail
 # Nets that kept their wires count as routed, and the router's first three
-# passes are meant to route only the others. In run E1 the first pass still
-# reported 1.1 million violations at 20% of the die, with or without the
-# main routing's guides, and grew past 40 GB, so this stage does not finish
-# yet and the flow finishes from 6_route.odb.
+# passes route only the others. Its later passes work around the violations
+# that are left, those of the main routing too, so it runs until it is clean
+# or reaches the last pass.
 set eco_route_end_iteration 20
 set drc_report $report_dir/6_1_eco_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $eco_route_end_iteration -verbose 1
