@@ -210,7 +210,7 @@ beside this file give the cause and fix of each run that decided something.
      - 15,483 (placed)
      - :doc:`b8_repaired_route`
    * - C1
-     - 3a4c1fa (placement and scan of B8)
+     - 57ff0cf (placement and scan of B8)
      - clock tree and its repair
      - -43.0
      - -0.82
@@ -219,3 +219,23 @@ beside this file give the cause and fix of each run that decided something.
      - not run
      - not read
      - :doc:`c1_clock_tree`
+   * - I1
+     - 8a701f0 (B8's routed database, feed points only)
+     - static IR drop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`i1_bump_registration`
+   * - E1
+     - 6588794 (B8's routed database)
+     - ECO repairs; routing of the changed nets stopped (DRT-1231)
+     - -21.3 (flow, before routing)
+     - -0.08
+     - +7.6 (SS), +5.0 (FF), flow, before routing
+     - 
+     - not finished
+     - not read
+     - :doc:`e1_routed_eco`

@@ -3,7 +3,7 @@ C1: the clock tree built at SS, and scan chains ordered by clock leaf
 
 Run B8's scan-stitched placement (``4_1_scan.odb`` of the P9 build, RTL
 ``a28ca1f``) taken through the tree stage and the repair stage with the
-flow of commit ``3a4c1fa``. The stages ran as ``openroad flow/cts.tcl`` and
+flow of commit ``57ff0cf``. The stages ran as ``openroad flow/cts.tcl`` and
 ``openroad flow/cts_repair.tcl`` with ``FLOW_DIR`` set, at 4 threads, so no
 stage stamps were written. Routing and sign-off were not run.
 

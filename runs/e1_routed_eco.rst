@@ -2,11 +2,12 @@ E1: repair on B8's routed wires, and routing of the changed nets
 ================================================================
 
 The ECO stage on run B8's routed database (``6_route.odb``), with
-``flow/eco.tcl`` and ``flow/eco_route.tcl`` of this record's commit, run at
-8 and 10 threads in ``/var/cache/pcl-eco-build`` outside make. The repairs
-work and cut B8's setup miss by half. The routing of the changed nets does
-not converge in a fresh session, so nothing from E1 is finished, and the
-flow still finishes from ``6_route.odb`` (``FINISH_FROM`` in the Makefile).
+``flow/eco.tcl`` and ``flow/eco_route.tcl`` run at 8 and 10 threads in
+``/var/cache/pcl-eco-build`` outside make. The repairs work and cut B8's
+setup miss by half. The routing of the changed nets first failed on a trap
+of the extractor, and then stopped on scan-enable pins without access. It
+did not finish, so nothing from E1 is finished, and the flow still finishes
+from ``6_route.odb`` (``FINISH_FROM`` in the Makefile).
 
 Repairs on the extracted wires
 ------------------------------
@@ -84,9 +85,9 @@ Routing of the changed nets
 ---------------------------
 
 Nets that keep their wires count as routed in the router, whose first three
-passes then route only the others. Pin access ran for 6,166 pins of the new
-and moved cells only, and track assignment took a few seconds. The first
-pass still failed:
+passes then route only the others. Pin access ran for 6,166 pins of the
+rerouted nets only, and track assignment took a few seconds. The first two
+attempts still failed in the first pass:
 
 .. code-block:: text
 
@@ -96,21 +97,39 @@ pass still failed:
        Completing 20% with 1136201 violations.
        Completing 30% with 1738316 violations.
 
-With the main routing's guides kept for the unchanged nets (1,272,977
-guides), the first pass gave the same 1,136,189 violations at 20% and
-reached 42 GB at 8 threads. Both runs were stopped there. B6's attempt, with
-fresh guides for every net, had failed the same way (921,466 at 20%). The
-violations come from the wires that were read back from the database, not
-from the 2,038 changed nets, which the router had not yet reached in most
-of the die; which rule they break was not read.
+With the main routing's guides kept for the unchanged nets, the count was
+the same (1,136,189 at 20%), and the process grew past 42 GB. B6's attempt
+had failed the same way (921,466 at 20%). The cause was the extraction in
+the repair session, whose database the routing read. ``drt::check_drc`` on
+one 30 um square (x 100 to 130, y 150 to 180 um) of B8's routed database
+gives 37 violations after read, global routing, legalization or
+``global_connect``, and 42,034 after ``extract_parasitics`` (10,000 each of
+shorts against VSS on M2, rectangle-only and minimum-area, the report's cap).
+The extractor rewrites the wires that it reads. The extraction now runs in a
+session of its own that writes only the SPEF (commit ``2a636b8``).
+
+With that, the first pass ran clean through its first 10% of the die, and
+then stopped on a pin of an untouched flop:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_proto.entry_label\[4\]\[9\]_reg/SE does not have access point
+
+The Makefile rule now frees the nets of the cells within 1 um of such a pin
+(79 nets here) and tries again. The second attempt stopped the same way on
+``u_sched.u_ctx.result[1][14]_reg/SE``, 13 minutes in. Of the 2,159 nets to
+route, the slew repair's scan-enable nets reach 652 SE pins of flops that
+kept their place and their wires around them, and the kept wires cover the
+access points of some of them. The attempts were stopped there, for lack of
+time in the session, and sign-off ran on B8 instead.
 
 What follows
 ------------
 
 The repairs are kept as the stage ``6_1_eco_repair`` (``make eco`` builds
-it and then tries the routing). Routing them needs either the main
-routing's own session, where the router keeps its shapes, or a router that
-reads its own wires back cleanly. The first costs a full detailed routing
-run with both corners' timing in the same process, more memory than the
-machine has at 12 threads. Until then hold, slew and setup after routing
-stay as B8 left them, in ``signoff/pending``.
+it and then tries the routing). The next attempt frees the neighbourhood of
+every SE pin on a rerouted net before the first pass, or leaves the
+scan-enable nets to a repair before routing, where they were made. Until
+then hold, slew and setup after routing stay as B8 left them, in
+``signoff/pending``. The memory of the router's first pass in this stage
+(35 GB at 8 threads) leaves no room for a sign-off run beside it.
