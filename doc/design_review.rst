@@ -68,7 +68,10 @@ recorded in ``runs/``.
        overlaps a reset ends with PSLVERR and is made in full or not at
        all. ``IDSTAT`` answers from the ``pclk`` domain.
      - Run ``sweep``: each reset alone across a table write, and both
-       together. Run ``resets``: an access right after each reset.
+       together. Run ``resets``: an access right after each reset. Run
+       ``handshake``: each reset alone and both together in every core
+       cycle of an engine write, a bank read and a ``CTRL`` read, and an
+       access started in each ``pclk`` cycle around a release.
    * - R7
      - A stream of keys on bank 3 kept it busy in every cycle, so an APB
        write to bank 3 waited without bound.
