@@ -123,13 +123,42 @@ kept their place and their wires around them, and the kept wires cover the
 access points of some of them. The attempts were stopped there, for lack of
 time in the session, and sign-off ran on B8 instead.
 
+Two more attempts, on the same repairs, tried to keep the router away from
+scan-enable pins. Neither is in the committed scripts, since neither got
+past the first pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets to route
+     - First pass
+   * - Scan-enable nets kept out of the repairs (slew misses left: 201
+       rather than 37; no rerouted net reaches an SE pin)
+     - 2,147
+     - DRT-1231 on ``u_proto.entry_label[4][9]_reg/SE``
+   * - As above, and the non-clock, non-scan-enable nets of every cell
+       within 1 um of the 854 new or resized cells unrouted as well
+     - 20,000 more
+     - DRT-1231 on the same pin
+
+So the pin fails even when its own net keeps its wires, once another pin of
+its cell or of its neighbourhood is routed again. Freeing the nets of the
+cells around that pin, its scan-enable net among them, let the router pass
+it, and the next such pin stopped it. The scan-enable nets reach 16,436
+SDFH flops, so a rule that frees them around every rerouted pin comes close
+to routing the die again.
+
 What follows
 ------------
 
 The repairs are kept as the stage ``6_1_eco_repair`` (``make eco`` builds
-it and then tries the routing). The next attempt frees the neighbourhood of
-every SE pin on a rerouted net before the first pass, or leaves the
-scan-enable nets to a repair before routing, where they were made. Until
+it and then tries the routing, freeing one pin's neighbourhood an attempt).
+What the router's pin access needs of an SDFH's SE pin under kept wires was
+not found. The other ways to the same end are to repair on the main
+routing's own session, which needs the memory of a full routing run beside
+both corners' timing, or to bring the pre-route margins close enough to the
+routed figures that no ECO is needed. Until
 then hold, slew and setup after routing stay as B8 left them, in
 ``signoff/pending``. The memory of the router's first pass in this stage
 (35 GB at 8 threads) leaves no room for a sign-off run beside it.
