@@ -239,3 +239,13 @@ beside this file give the cause and fix of each run that decided something.
      - not finished
      - not read
      - :doc:`e1_routed_eco`
+   * - B8R
+     - 2a636b8 (B8's build, sign-off again)
+     - full sign-off
+     - -42.2
+     - -0.46
+     - -8.1 (SS), -6.7 (TT), -10.4 (FF)
+     - 0
+     - 33 (router)
+     - 16,928 (sign-off)
+     - :doc:`b8r_signoff`
