@@ -84,13 +84,14 @@ $(REPORTS)/4_place.png: $(FLOW)/4_place.odb flow/image.tcl flow/image.py
 	@test -s $@
 
 # Back end: scan, clock tree, routing, finishing
-.PHONY: scan cts grt route eco swap finish views scan-sim fourstate-sim clock-report
+.PHONY: scan cts grt route eco swap hold finish views scan-sim fourstate-sim clock-report
 scan: $(FLOW)/4_1_scan.odb
 cts: $(FLOW)/5_cts.odb
 grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/6_route.odb
 eco: $(FLOW)/6_1_eco.odb
 swap: $(FLOW)/6_1_swap.odb
+hold: $(FLOW)/6_2_hold.odb
 finish: $(FLOW)/6_final.odb
 
 $(FLOW)/4_1_scan.hash: $(FLOW)/4_place.odb FORCE
@@ -116,6 +117,12 @@ $(FLOW)/6_1_eco.hash: $(FLOW)/6_1_eco_repair.odb FORCE
 
 $(FLOW)/6_1_swap.hash: $(FLOW)/6_route.odb FORCE
 	@$(HASH) $@ flow/eco_swap.tcl $(COMMON) $(CONSTRAINTS) $<
+
+$(FLOW)/6_2_hold_repair.hash: $(FLOW)/6_1_swap.odb FORCE
+	@$(HASH) $@ flow/eco_hold.tcl $(COMMON) $(CONSTRAINTS) $< $(FLOW)/6_1_swap_routed.spef
+
+$(FLOW)/6_2_hold.hash: $(FLOW)/6_2_hold_repair.odb FORCE
+	@$(HASH) $@ flow/eco_route.tcl $(COMMON) $< ECO_ROUTE_END_ITERATION=8
 
 # Fill and views start from the threshold ECO on the routed database;
 # FINISH_FROM=6_route leaves it out, and FINISH_FROM=6_1_eco takes the
@@ -154,18 +161,22 @@ $(FLOW)/6_1_eco_repair.odb: $(FLOW)/6_1_eco_repair.hash
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco_repair.log
 
 # A pin that the router finds without access frees its neighbourhood's nets
-# for the next attempt, at most four times.
-$(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.hash
+# for the next attempt, at most four times. $(1) is the stage that holds the
+# repairs, $(2) the routed stage, $(3) the router's last pass.
+define eco_route
 	@mkdir -p $(LOGS)
 	@pins=""; for attempt in 1 2 3 4; do \
 	  echo "eco: routing attempt $$attempt"; \
-	  if ECO_UNROUTE="$$pins" $(OPENROAD) flow/eco_route.tcl > $(LOGS)/6_1_eco_$$attempt.log 2>&1; then \
-	    cp $(LOGS)/6_1_eco_$$attempt.log $(LOGS)/6_1_eco.log; grep "^eco:" $(LOGS)/6_1_eco.log; exit 0; \
+	  if ECO_ROUTE_FROM=$(1) ECO_ROUTE_TO=$(2) ECO_ROUTE_END_ITERATION=$(3) ECO_UNROUTE="$$pins" $(OPENROAD) flow/eco_route.tcl > $(LOGS)/$(2)_$$attempt.log 2>&1; then \
+	    cp $(LOGS)/$(2)_$$attempt.log $(LOGS)/$(2).log; grep "^eco:" $(LOGS)/$(2).log; exit 0; \
 	  fi; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/6_1_eco_$$attempt.log | head -1); \
-	  if [ -z "$$pin" ]; then tail -5 $(LOGS)/6_1_eco_$$attempt.log; exit 1; fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/$(2)_$$attempt.log | head -1); \
+	  if [ -z "$$pin" ]; then tail -5 $(LOGS)/$(2)_$$attempt.log; exit 1; fi; \
 	  echo "eco: $$pin has no access point"; pins="$$pins $$pin"; \
 	done; exit 1
+endef
+$(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.hash
+	$(call eco_route,6_1_eco_repair,6_1_eco,20)
 
 # Threshold swaps on the routed database, after extraction in a session of
 # its own; no wire changes
@@ -173,6 +184,17 @@ $(FLOW)/6_1_swap.odb: $(FLOW)/6_1_swap.hash
 	@mkdir -p $(LOGS)
 	SWAP_EXTRACT=1 $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/6_1_swap_extract.log
 	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/6_1_swap.log | { grep --line-buffered -E "^(swap:|ERROR|\[ERROR)" || true; }
+
+# Hold buffers on the routed database at the endpoints that the threshold
+# swaps leave, and routing of the nets that they change
+$(FLOW)/6_2_hold_repair.odb: $(FLOW)/6_2_hold_repair.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/6_2_hold_repair.log | { grep --line-buffered -E "^(hold:|ERROR|\[ERROR)" || true; }
+
+# Its router stops after pass 8: the main routing of run R4 reached its last
+# 6 violations at pass 7 and gained nothing in the 23 passes after.
+$(FLOW)/6_2_hold.odb: $(FLOW)/6_2_hold.hash
+	$(call eco_route,6_2_hold_repair,6_2_hold,8)
 
 # finish.tcl writes 6_final.{odb,def,v,gds}
 $(FLOW)/6_final.odb: $(FLOW)/6_final.hash

@@ -2,8 +2,17 @@
 # The repairs run in a session of their own, so that the router does not
 # share memory with both corners' timing and the extracted parasitics. Run
 # E1's first attempt in one session was stopped by the kernel at 47 GB.
+# ECO_ROUTE_FROM and ECO_ROUTE_TO name the stages read and written: the
+# buffering ECO's by default, the hold ECO's (6_2_hold_repair, 6_2_hold) from
+# the Makefile.
 source flow/load.tcl
-read_db $build_dir/6_1_eco_repair.odb
+set eco_route_from 6_1_eco_repair
+set eco_route_to 6_1_eco
+if {[info exists ::env(ECO_ROUTE_FROM)]} {
+  set eco_route_from $::env(ECO_ROUTE_FROM)
+  set eco_route_to $::env(ECO_ROUTE_TO)
+}
+read_db $build_dir/$eco_route_from.odb
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,11 +60,17 @@ if {[llength $pins]} {
 # Nets that kept their wires count as routed, and the router's first three
 # passes route only the others. Its later passes work around the violations
 # that are left, those of the main routing too, so it runs until it is clean
-# or reaches the last pass.
+# or reaches the last pass, which ECO_ROUTE_END_ITERATION can set. The first
+# pass still works the whole die: on run R4's database at 6 threads it
+# reached 10% after about 5 minutes and had not reached 20% after 17, about
+# the main routing's pace for its first pass at half the threads.
 set eco_route_end_iteration 20
-set drc_report $report_dir/6_1_eco_drc.rpt
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
+  set eco_route_end_iteration $::env(ECO_ROUTE_END_ITERATION)
+}
+set drc_report $report_dir/${eco_route_to}_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $eco_route_end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations left, listed in $drc_report"
 
-write_stage 6_1_eco
+write_stage $eco_route_to
