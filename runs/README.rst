@@ -321,7 +321,7 @@ beside this file give the cause and fix of each run that decided something.
      - :doc:`r3_head_flow`
    * - R4
      - 99a15d0, clean clone, stages to the tree's repair kept from R3
-     - threshold ECO and finish (6 router violations); sign-off not run
+     - threshold ECO and finish (6 router violations); sign-off in R4S
      - +1.0 after the ECO (-31.0 routed)
      - 0 (-0.31 routed)
      - -16.4 (SS), -12.4 (FF) after the ECO
@@ -329,3 +329,14 @@ beside this file give the cause and fix of each run that decided something.
      - 6 router violations (M4 spacing)
      - not read
      - :doc:`r4_routed_head`
+   * - R4S
+     - 0469742, clean clone on R4's build folder (sign-off)
+     - ``make signoff``, sign-off in full: SIGNOFF FAIL (lvs, electrical on
+       rows left with nothing to cover; open: routing, slack)
+     - +1.0 (sign-off)
+     - 0
+     - -6.9 (SS), -6.3 (TT), -9.1 (FF), 1, 1 and 7 endpoints
+     - 0
+     - drc passes; 6 router violations (M4 spacing); LVS clean
+     - 16,532
+     - :doc:`r4s_signoff`

@@ -235,9 +235,11 @@ input port ``scan_in[11]``, where no cell on the path can be swapped. Hold
 is the class left after this ECO. The finish stage then wrote the DEF,
 netlist and GDS in 3 minutes.
 
-State when recorded
--------------------
+Sign-off
+--------
 
-The full sign-off run (``make signoff``) is next on R4's build folder,
-where ``make`` keeps the stages already done (``6_final.odb`` among them);
-no sign-off figure exists for R4 yet.
+``make signoff`` then ran on R4's build folder, keeping every stage up to
+``6_final.odb``: run R4S (``runs/r4s_signoff.rst``). Sign-off confirms the
+setup figure (+1.0 ps at SS), reads no slew miss, LVS clean and the router's
+same 6 violations, and reads hold at -6.9 ps (SS) and -9.1 ps (FF) on 1 and
+7 endpoints, less than this stage's own figures.
