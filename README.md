@@ -8,20 +8,25 @@ The parser-to-editor header bus crosses it through two register stages. It
 is one flat ASAP7 block at 1.125 GHz with 24 SRAM macros, floorplanned
 around its hash-bank crossbar.
 
-<img src="runs/route.png" alt="Routed layout of run B8" width="320">
+<img src="runs/route.png" alt="Routed layout of run R4" width="320">
 
-The routed layout of run B8, written by `make views` (`flow/image.tcl`): the
+The routed layout of run R4, written by `make views` (`flow/image.tcl`): the
 banks in facing pairs at the north and south, the field tables at the west,
 and the scheduler's hub in the corridor between them.
 
-**Not signed off.** The last sign-off, run B8R (`signoff run signoff/pcl.toml
---record -j 14` on B8's routed database, from commit `2a636b8`), ended:
+**Not signed off.** The last sign-off, run R4S (`make signoff
+SIGNOFF_ARGS="--record -j 12"` on a clean clone of commit `0469742`, on run
+R4's routed database), ended:
 
-    SIGNOFF OPEN pcl (not signed off): 24 passed; open: routing, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL pcl (not signed off): 23 passed; failed: lvs, electrical; open: routing, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every failing item is on the pending list (`signoff/pending`): setup, hold
-and slew after routing, the router's 33 violations and the two shorts that
-LVS reads. The 24 other groups pass, static IR drop among them.
+`lvs` and `electrical` failed only on their pending rows, which had nothing
+left to cover, and every other item in them passed; the rows are removed
+since. The misses are hold (-9.1 ps at FF on 7 endpoints, -6.9 ps at SS on
+one) and the router's 6 M4 spacing violations at the field tables' stacked
+SRAMs, both in `signoff/pending` (`runs/r4s_signoff.rst`). Setup at every
+corner, slew, DRC, LVS and static IR drop pass. The lock was not compared in
+that run (the clone sat outside the project's place); CI compares it.
 
 ## Targets
 
@@ -32,17 +37,17 @@ LVS reads. The 24 other groups pass, static IR drop among them.
 | Probe round trip | at most 6 cycles, equal at every bank | 4 cycles at all 12 banks | bench `latency`, CI on `f1caff4` |
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency`, CI on `f1caff4` |
 | Setup at SS, placed | WNS no worse than -45 ps | +6.1 ps, TNS 0 | R2 and R3, `095998a` and `c866b8e` |
-| Setup at SS, routed | no violation | -42.2 ps, TNS -0.46 ns, 43 endpoints (missed) | B8, sign-off on `2a636b8` |
-| Hold at SS, TT and FF, both modes | no violation | -8.1 ps SS, -6.7 ps TT, -10.4 ps FF (missed) | B8, sign-off on `2a636b8` |
-| Slew | at most 320 ps | over on 425 pins at SS, 232 at TT, 286 at FF, worst 565.5 ps (missed) | B8, sign-off on `2a636b8` |
-| Static IR drop | within 3% per rail | VDD 1.46%, VSS 1.43% | B8 with I1's feed points, sign-off on `2a636b8` |
-| Routing, DRC, LVS | clean | DRC passes; the router left 33 violations, 2 shorts for LVS (missed) | B8, sign-off on `2a636b8` |
+| Setup at SS, routed | no violation | +1.0 ps, met at every corner | R4S, sign-off on `0469742` |
+| Hold at SS, TT and FF, both modes | no violation | -6.9 ps SS, -6.3 ps TT (1 endpoint), -9.1 ps FF (7 endpoints) (missed) | R4S, sign-off on `0469742` |
+| Slew | at most 320 ps | met, worst 319.7 ps at SS | R4S, sign-off on `0469742` |
+| Static IR drop | within 3% per rail | VDD 1.43%, VSS 1.52% | R4S, sign-off on `0469742` |
+| Routing, DRC, LVS | clean | DRC and LVS pass; the router left 6 M4 spacing violations (missed) | R4S, sign-off on `0469742` |
 | SLVT share | at most 32% of cells | 13.4% placed | R3, `c866b8e` |
 | Outline | aspect 1.29 to 1.31, 97,280 to 97,293 um2 | 272.97 x 356.40 um, aspect 1.306, 97,286.5 um2 | floorplan, RTL freeze `d2716a5` |
 | Utilization | 46% at RTL freeze | 46.5% (15,633 um2 of cells) | R3, `c866b8e` |
 | Cells | about 50,000 (estimate) | 106,479 after synthesis, 109,625 placed (missed) | R3, `c866b8e` |
 | Scan | at most 16 chains | 16 chains, every one shifted through the final netlist | B8, `make scan-sim` |
-| Power | reported | 135 mW at TT | B8, sign-off on `2a636b8` |
+| Power | reported | 135.9 mW at TT | R4S, sign-off on `0469742` |
 
 `runs/README.rst` has the table of runs and a record of each; `runs/signoff.csv`
 holds the figures of the last recorded sign-off run.
@@ -56,53 +61,59 @@ timing), the self-checking testbench with twelve runs, reset runs among them
 (`tb/`, `tests/cases/`), constraints by mode (`constraints/`), the flow from
 synthesis to GDS with the hand-off views and their model check (`flow/`,
 `Makefile`), the integration notes (`doc/integration.rst`), placed timing at
-SS (P9), and static IR drop (I1).
+SS (P9), static IR drop (I1, and on the routed database in R4S), and, in
+sign-off of R4's routed database (R4S), setup at every corner, slew and
+capacitance, DRC and LVS.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup, hold and slew after routing (B8). The buffering ECO repairs them on
-  the routed wires in the flow's figures (run E1), but the routing of its
-  changes stops on scan-enable pins that the kept wires leave without access
-  (`runs/e1_routed_eco.rst`). The flow now ends with a threshold ECO
-  (`flow/eco_swap.tcl`, `make swap`), which swaps cells between LVT, RVT and
-  SLVT of one footprint and routes nothing again; it has run only on globally
-  routed databases so far (`runs/r3_head_flow.rst`).
-- Routing and LVS: the router's 33 violations in B8, 3 of them M2 shorts.
-- Clock skew: 124 ps at SS in B8 against the 60 ps budget of `doc/plan.rst`.
-  With the whole tree balanced against one target and the clock gates of more
-  than 128 sinks split (run R3, commit `c866b8e`) it is 49.0 ps at SS and
-  37.5 ps at FF after the tree's repair on placement estimates; the register
-  pairs that exchange data are within 35 ps at SS but spread over 56 ps on
-  FF hold paths against 20 ps, and nothing is routed yet.
-- Routing of the head's flow: run R4 (commit `99a15d0`, the stages up to the
-  tree's repair kept from R3 by their content hashes) ends global routing at
-  -6.4 ps at SS with hold +9.4 / -0.9 ps and no overflow, inside the 15 ps
-  within which detailed routing starts. Its detailed routing followed B8's
-  violation counts and ended its 30 passes with 6 violations, all M4 spacing
-  at the field tables' SRAM pin edges (no short left). On the extracted
-  routes the flow reads setup -31.0 ps at SS, hold -16.4 ps at SS and
-  -14.2 ps at FF, and 58 pins over the slew limit; the threshold ECO's 240
-  swaps bring setup to +1.0 ps and slew to none, and hold to -12.4 ps at FF
-  (16 endpoints) with -16.4 ps at SS on one path from the `scan_in[11]`
-  port (`runs/r4_routed_head.rst`). Sign-off has not yet run on it.
+- Hold after routing (R4S): -6.9 ps at SS and -6.3 ps at TT on the path
+  from the `scan_in[11]` port, which reaches its flop through one RVT wire
+  repeater, and -9.1 ps at FF on 7 endpoints (that path, three `hdr_in_data`
+  port paths into the header's first stage, one field engine path into its
+  output stage). The threshold ECO (`flow/eco_swap.tcl`, `make swap`) took
+  setup from -31.0 to +1.0 ps and slew to none on R4's routes without new
+  wires, but swaps cannot slow these paths enough. The hold ECO stage
+  (`flow/eco_hold.tcl`, `make hold`) buffers them in the flow's figures
+  (+8.6 ps at SS, +4.0 ps at FF, 96 buffers and 192 nets to route); the
+  detailed routing of its nets, whose first pass still works the whole die,
+  has not finished, and `make finish` still starts from the threshold ECO.
+- Routing (R4S): 6 metal spacing violations on M4, each between the wire
+  from the first read-data pin of a field table SRAM and the SRAM stacked
+  against it with no gap (field engines 0 and 1 at the north-west, 3 and 2
+  at the south-west); the pin lies 48 nm from its SRAM's edge. The fix at
+  the cause is a gap between the stacked tables in the floorplan, which
+  needs a run from the floorplan. B8's hub M1 violations and M2 shorts are
+  gone in R4.
+- Clock skew: 110.4 ps at SS and 68.7 ps at FF on R4's routed wires (B8:
+  124.1 and 65.7 ps) against the 60 and 35 ps budget of `doc/plan.rst`; the
+  free-running tree alone is within 54.1 ps at SS, and the gated branches
+  bring the spread. The same tree read 49.0 ps at SS after its repair on
+  placement estimates (run R3).
+Open without a failing check, listed here only:
+
 - The header output stage sits at the west edge with the first stage, not at
   the east edge as planned, so each `hdr_out` port is driven over about
   265 um of wire (about 700 ps of slew at the port on placement estimates).
   No sign-off check fails on it (ports carry no slew limit); a placement bound
   is the fix, left for a run from placement (`runs/r4_routed_head.rst`).
+
+Open in `signoff/pending` as well:
+
 - The 36/3-probe mix, 438.6 Mpps after three design attempts
   (`doc/scheduler.rst`).
 - The cell count, about twice the planned estimate.
 
-A full sign-off from a clean checkout (`make signoff`) has not been run on
-the flow of the head. Its stages take, on this machine: 71 minutes from
-synthesis to the tree's repair (R3), 26 for global routing and about 4 h 40
-min for detailed routing at 12 threads (R4, whose router did B8's work pass
-for pass at about a third of B8's speed per CPU), then the threshold ECO,
-the finish stage (about 20 minutes) and a full sign-off run (2 h 25 min in
-B8R): about 9 h 30 min in all. The build folder keeps each finished stage,
-and `make` redoes only the stages whose inputs' content changed. The figures
-above name the run they come from.
+A full sign-off from a clean checkout with an empty build folder (`make
+signoff`) has not been run on the flow of the head. Its stages take, on this
+machine: 71 minutes from synthesis to the tree's repair (R3), 26 for global
+routing and 4 h 51 min for detailed routing at 12 threads (R4, whose router
+did B8's work pass for pass at about a third of B8's speed per CPU), 9 for
+the threshold ECO, the finish stage and views (about 20 minutes) and a full
+sign-off run (3 h 21 min in R4S): about 10 h 20 min in all, without the hold
+ECO's routing. The build folder keeps each finished stage, and `make` redoes
+only the stages whose inputs' content changed, so R4S ran only the sign-off
+on R4's stages. The figures above name the run they come from.
 
 ## Tools
 
@@ -119,6 +130,7 @@ Debian packages it uses.
 | `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (24 minutes at 8 threads on a clean clone of commit `f1caff4`, beside flow runs) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage each, into `build/flow/`; a stage is redone when the content of its inputs changes |
 | `make scan`, `make cts`, `make grt`, `make route`, `make swap`, `make finish` | Scan stitching, the clock trees and their repair, global routing, detailed routing, the threshold ECO on the routed database, and fill, GDS, DEF and netlist |
+| `make hold` | Hold buffers on the routed database at the endpoints that the threshold ECO leaves, and the routing of the nets that they change (not yet used by `make finish`) |
 | `make eco` | Repairs setup, slew and hold on the routed wires with buffers and sizing and routes the changed nets (used by `make finish` only with `FINISH_FROM=6_1_eco`; `FINISH_FROM=6_route` leaves out both ECOs) |
 | `make views` | The hand-off views in `build/views/`: GDS, netlist, scan chains, SDC for each mode, LEF, SPEF and Liberty at SS and FF, pin order, the timing model check and the routed picture |
 | `make signoff` | Rebuilds what is missing, then runs `signoff run signoff/pcl.toml` with every group and both modes and, beside it, the project's own checks (floorplan, IR feed points, clock report, scan shift, four-state reset, views), each logged in `build/flow/logs/own_CHECK.log`; `SIGNOFF_ARGS=--record` records the figures |
