@@ -387,7 +387,12 @@ column, 93.6 um of buckets, fits below the corridor's edge at 0.38H for any
 height over 246 um. The floorplan script checks these sizes against the
 outline. A gap between a macro and the core edge or
 another macro is either zero or at least 14 um, since shorter rows get no
-tap cells.
+tap cells, with one exception: the two engines of a corner stack their
+tables 0.096 um (two M4 pitches) apart, a gap blocked to cells. Each SRAM's
+first read-data pin lies on M4 48 nm from its lower edge, and with the tables
+abutting, the wire from that pin came within the 72 nm that M4 keeps from
+the neighbour's obstruction (run R4S); with the gap the pin stands 0.144 um
+from it. The columns grow to 93.7 um, still below the corridor's edge.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +404,9 @@ tap cells.
      - y from 0.38H to 0.62H, full width
      - No macros. The hub (scheduler, probe ports, both crossbars, table
        access) in the middle. Key queue and west header stage at the west
-       end, result unit and east header stage at the east end.
+       end, result unit and east header stage at the east end; the east
+       header stage's registers are bound to the east 14 um of the corridor,
+       since nothing else holds them there.
    * - North banks
      - Flush with the north and east edges, 160.3 um wide
      - Banks 0 to 5 in three abutting facing pairs

@@ -109,7 +109,8 @@ dict for {bank inst} $banks {
 # Address engines (0, 1) sit in the north-west corner and port engines (2, 3)
 # in the south-west corner, the outer engine against the edge. Buckets form a
 # mirrored column at the west edge. Index tables face them across a channel,
-# and label-set tables face east.
+# and label-set tables face east. The inner engine's tables stand
+# table_stack_gap_um from the outer engine's; the narrow gap is blocked below.
 lassign [size_of [dict get $tables 0 bucket]] bucket_width bucket_height
 lassign [size_of [dict get $tables 0 index]] table_width table_height
 set index_x [expr {$bucket_width + $channel_um}]
@@ -117,12 +118,13 @@ set label_x [expr {$index_x + $table_width}]
 dict for {engine inst_by_table} $tables {
   set north [expr {$engine < 2}]
   set level [expr {$engine % 2}]
+  set gap [expr {$level * $table_stack_gap_um}]
   if {$north} {
-    set bucket_y [expr {$height - ($level + 1) * $bucket_height}]
-    set table_y [expr {$height - ($level + 1) * $table_height}]
+    set bucket_y [expr {$height - ($level + 1) * $bucket_height - $gap}]
+    set table_y [expr {$height - ($level + 1) * $table_height - $gap}]
   } else {
-    set bucket_y [expr {$level * $bucket_height}]
-    set table_y [expr {$level * $table_height}]
+    set bucket_y [expr {$level * $bucket_height + $gap}]
+    set table_y [expr {$level * $table_height + $gap}]
   }
   place [dict get $inst_by_table bucket] 0.0 $bucket_y MY
   place [dict get $inst_by_table index] $index_x $table_y R0

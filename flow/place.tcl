@@ -10,6 +10,31 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use [get_lib_cells $dont_use_cells]
 
+# Bound the header's output stage to the east end of the corridor
+# The plan puts each header stage at its own edge. Unbound, the placer put
+# the output stage's registers beside the input stage at the west edge (mean
+# x 35 um in run R4), so that every hdr_out port was driven over about 265 um
+# of wire. Each register has one net to the first stage and one to its port,
+# so nothing but the bound holds it east.
+set header_bound [odb::dbRegion_create $block header_out]
+$header_bound setRegionType INCLUSIVE
+set core [$block getCoreArea]
+set corridor_y0 [expr {[$core yMin] + round($corridor_low * [$core dy])}]
+set corridor_y1 [expr {[$core yMin] + round($corridor_high * [$core dy])}]
+odb::dbBox_create $header_bound [expr {[$core xMax] - round($header_out_bound_um * [$block getDbUnitsPerMicron])}] $corridor_y0 [$core xMax] $corridor_y1
+set header_group [odb::dbGroup_create $header_bound header_out]
+set header_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hdr_out_(data|ctrl)\\?\[[0-9]+\\?\]_reg$} [$inst getName]]} {
+    $header_group addInst $inst
+    incr header_count
+  }
+}
+if {$header_count != 520} {
+  error "found $header_count header output registers, expected 520"
+}
+puts "place: $header_count header output registers bound to the east [format %.1f $header_out_bound_um] um of the corridor"
+
 # Place globally
 # The placer runs without its timing-driven mode, whose repair at each net
 # reweight ran for over 15 minutes on this design. Repair follows instead.

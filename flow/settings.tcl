@@ -88,6 +88,13 @@ set corridor_low 0.38
 set corridor_high 0.62
 set channel_um 14.0
 set bank_channel_um 20.0
+# Stacked field tables stand two M4 pitches apart. Each SRAM's first
+# read-data pin (rd_out[0], M4) lies 48 nm from its lower edge, and with the
+# tables abutting, its wire came within the 72 nm that M4 keeps from a wide
+# shape, the neighbour's obstruction: the 6 violations left by run R4's
+# router (runs/r4s_signoff.rst). At 0.096 um the pin stands 0.144 um from the
+# neighbour, and the SRAMs' M4 pins stay on tracks.
+set table_stack_gap_um 0.096
 set macro_row_halo_um 2.0
 set tap_distance_um 25
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -128,6 +135,8 @@ set min_clock_layer M4
 
 # Placement
 set place_density 0.60
+# Width of the header output stage's bound at the east edge of the corridor
+set header_out_bound_um 14.0
 set scan_enable_port scan_en
 set setup_slack_margin_ps 0
 set setup_repair_passes 20

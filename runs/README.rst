@@ -340,3 +340,14 @@ beside this file give the cause and fix of each run that decided something.
      - drc passes; 6 router violations (M4 spacing); LVS clean
      - 16,532
      - :doc:`r4s_signoff`
+   * - P11
+     - next commit after 32e054e (stacked tables 0.096 um apart, header
+       output stage bound east), on R4's netlist
+     - placement
+     - +5.3
+     - 0
+     - not run
+     - placer estimate only
+     - not run
+     - 15,939
+     - :doc:`p11_table_gap_header_bound`

@@ -118,12 +118,15 @@ foreach a $macros {
     if {$overlap_y && $gap_x > 0.005 && $gap_x < $channel_um - 0.005} {
       lappend problems "[dict get $a name] and [dict get $b name] [format %.2f $gap_x] um apart"
     }
-    if {$overlap_x && $gap_y > 0.005 && $gap_y < $channel_um - 0.005} {
+    # Stacked field tables stand table_stack_gap_um apart
+    set stacked [expr {[regexp $table_pattern [dict get $a name]] && [regexp $table_pattern [dict get $b name]] \
+      && abs($gap_y - $table_stack_gap_um) < 0.002}]
+    if {$overlap_x && $gap_y > 0.005 && $gap_y < $channel_um - 0.005 && !$stacked} {
       lappend problems "[dict get $a name] and [dict get $b name] [format %.2f $gap_y] um apart"
     }
   }
 }
-result channels [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "every gap is 0 or at least $channel_um um"}]
+result channels [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "every gap is 0, at least $channel_um um, or $table_stack_gap_um um between stacked field tables"}]
 
 # Keep-outs: the corridor and the macro halos
 set corridor_south [expr {$corridor_low * $height}]
@@ -156,6 +159,47 @@ if {$intruders > 5} {
   lappend problems "[expr {$intruders - 5}] more cells in halos"
 }
 result keepouts [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "corridor free of macros, no cell within $macro_row_halo_um um of a macro"}]
+
+# Header stages at their own edges
+# The output stage's registers lie in their bound, the east header_out_bound_um
+# of the corridor; the input stage's mean x is reported beside them.
+set problems {}
+set out_count 0
+set mid_count 0
+set mid_x 0.0
+set bound_x0 [expr {$width - $header_out_bound_um}]
+set bound_y0 [expr {$corridor_low * $height}]
+set bound_y1 [expr {$corridor_high * $height}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set is_out [regexp {^hdr_out_(data|ctrl)\\?\[[0-9]+\\?\]_reg$} $name]
+  set is_mid [regexp {^hdr_mid_(data|ctrl)\\?\[[0-9]+\\?\]_reg$} $name]
+  if {!$is_out && !$is_mid} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cx [expr {([um [$box xMin]] + [um [$box xMax]]) / 2 - $core_x0}]
+  set cy [expr {([um [$box yMin]] + [um [$box yMax]]) / 2 - $core_y0}]
+  if {$is_mid} {
+    incr mid_count
+    set mid_x [expr {$mid_x + $cx}]
+    continue
+  }
+  incr out_count
+  if {$cx < $bound_x0 - 0.005 || $cy < $bound_y0 - 0.005 || $cy > $bound_y1 + 0.005} {
+    if {[llength $problems] < 5} {
+      lappend problems "$name at [format %.2f $cx] [format %.2f $cy] um"
+    } else {
+      lappend problems more
+    }
+  }
+}
+if {$out_count != 520 || $mid_count != 520} {
+  lappend problems "$out_count output and $mid_count input stage registers, expected 520 each"
+}
+set outside [llength [lsearch -all -not $problems more]]
+set mid_mean [expr {$mid_count ? $mid_x / $mid_count : 0.0}]
+result header_stages [expr {![llength $problems]}] [expr {[llength $problems] ? "outside the east bound: [join [lsearch -all -inline -not $problems more] {; }][expr {[lsearch $problems more] >= 0 ? { and more} : {}}]" : "520 output stage registers in the east [format %.1f $header_out_bound_um] um of the corridor, input stage at mean x [format %.1f $mid_mean] um"}]
 
 # Bank orientation and placement
 set problems {}
@@ -207,13 +251,14 @@ dict for {engine entries} $tables {
   set level [expr {$engine % 2}]
   foreach entry [list $bucket $index $label] {
     set tall [expr {[dict get $entry y1] - [dict get $entry y0]}]
-    set expected [expr {$north ? $height - ($level + 1) * $tall : $level * $tall}]
+    set gap [expr {$level * $table_stack_gap_um}]
+    set expected [expr {$north ? $height - ($level + 1) * $tall - $gap : $level * $tall + $gap}]
     if {![near [dict get $entry y0] $expected]} {
       lappend problems "[dict get $entry name] at y [format %.2f [dict get $entry y0]], expected [format %.2f $expected]"
     }
   }
 }
-result table_columns [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "buckets MY at the west edge, index R0, label set MY, flush"}]
+result table_columns [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "buckets MY at the west edge, index R0, label set MY, flush, stacked $table_stack_gap_um um apart"}]
 
 # Pin sides
 proc side_of {bterm} {

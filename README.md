@@ -82,9 +82,10 @@ Open, each in `signoff/pending` with its figure and cause:
   from the first read-data pin of a field table SRAM and the SRAM stacked
   against it with no gap (field engines 0 and 1 at the north-west, 3 and 2
   at the south-west); the pin lies 48 nm from its SRAM's edge. The fix at
-  the cause is a gap between the stacked tables in the floorplan, which
-  needs a run from the floorplan. B8's hub M1 violations and M2 shorts are
-  gone in R4.
+  the cause, a 0.096 um gap between the stacked tables, is in the flow since
+  run P11 and passes the floorplan check at placement
+  (`runs/p11_table_gap_header_bound.rst`); it is not routed yet. B8's hub M1
+  violations and M2 shorts are gone in R4.
 - Clock skew: 110.4 ps at SS and 68.7 ps at FF on R4's routed wires (B8:
   124.1 and 65.7 ps) against the 60 and 35 ps budget of `doc/plan.rst`; the
   free-running tree alone is within 54.1 ps at SS, and the gated branches
@@ -92,11 +93,13 @@ Open, each in `signoff/pending` with its figure and cause:
   placement estimates (run R3).
 Open without a failing check, listed here only:
 
-- The header output stage sits at the west edge with the first stage, not at
-  the east edge as planned, so each `hdr_out` port is driven over about
-  265 um of wire (about 700 ps of slew at the port on placement estimates).
-  No sign-off check fails on it (ports carry no slew limit); a placement bound
-  is the fix, left for a run from placement (`runs/r4_routed_head.rst`).
+- In R4 the header output stage sits at the west edge with the first stage,
+  not at the east edge as planned, so each `hdr_out` port is driven over
+  about 265 um of wire (about 700 ps of slew at the port on placement
+  estimates). No sign-off check fails on it (ports carry no slew limit). The
+  flow now bounds the stage's registers to the east 14 um of the corridor
+  (run P11, setup +5.3 ps at placement against R3's +6.1 ps, checked by
+  `make check-floorplan`); not routed yet.
 
 Open in `signoff/pending` as well:
 
@@ -105,7 +108,9 @@ Open in `signoff/pending` as well:
 - The cell count, about twice the planned estimate.
 
 A full sign-off from a clean checkout with an empty build folder (`make
-signoff`) has not been run on the flow of the head. Its stages take, on this
+signoff`) has not been run on the flow of the head, whose floorplan and
+placement (run P11) differ from R4's, so R4S's figures are those of the flow
+of commit `0469742`. Its stages take, on this
 machine: 71 minutes from synthesis to the tree's repair (R3), 26 for global
 routing and 4 h 51 min for detailed routing at 12 threads (R4, whose router
 did B8's work pass for pass at about a third of B8's speed per CPU), 9 for
