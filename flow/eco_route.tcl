@@ -61,9 +61,11 @@ if {[llength $pins]} {
 # passes route only the others. Its later passes work around the violations
 # that are left, those of the main routing too, so it runs until it is clean
 # or reaches the last pass, which ECO_ROUTE_END_ITERATION can set. The first
-# pass still works the whole die: on run R4's database at 6 threads it
-# reached 10% after about 5 minutes and had not reached 20% after 17, about
-# the main routing's pace for its first pass at half the threads.
+# pass still works the whole die: on run R4's database with the hold ECO's
+# 192 nets it reached 10% after 4.5 minutes at 8 threads and held 35.7 GB
+# after 17 minutes, short of 20% (R4's main routing: 10% after 2.4 minutes
+# and 27 GB at 20% at 12 threads). So this stage needs the machine's memory
+# to itself (runs/r4s_signoff.rst).
 set eco_route_end_iteration 20
 if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
   set eco_route_end_iteration $::env(ECO_ROUTE_END_ITERATION)

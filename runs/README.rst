@@ -341,7 +341,7 @@ beside this file give the cause and fix of each run that decided something.
      - 16,532
      - :doc:`r4s_signoff`
    * - P11
-     - next commit after 32e054e (stacked tables 0.096 um apart, header
+     - a2ac796 (stacked tables 0.096 um apart, header
        output stage bound east), on R4's netlist
      - placement
      - +5.3

@@ -3,7 +3,7 @@ P11: stacked field tables apart, header output stage bound east
 
 Two fixes at the causes that run R4S left, both in the floorplan and the
 placement, judged at placement. ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and
-``flow/place.tcl`` of the next commit after ``32e054e`` ran outside make, at
+``flow/place.tcl`` of commit ``a2ac796`` ran outside make, at
 6 threads, on R4's synthesized netlist (``1_synth.v``, the same content as
 R3's) in a build folder of their own, beside the hold ECO's routing trial;
 the settings change makes make redo synthesis as well, which was not run

@@ -119,6 +119,51 @@ that leaves it runs next to the neighbour's edge; the router's 23 passes
 after it reached these six did not clear them. The fix at the cause is a gap between the stacked tables in the floorplan, which
 needs a run from the floorplan; it has not been made.
 
+The hold ECO on R4's database
+-----------------------------
+
+``make hold`` (commit ``fc0a333``) on the same build folder, from a second
+clone. Its repair session (8 threads, 5 minutes) gave the trial's figures
+to the digit:
+
+.. code-block:: text
+
+   hold: routed       slow  setup     1.0 ps  tns       0.0 ps  hold   -16.4 ps  tns     -16.4 ps  1 hold endpoints under 0
+   hold: routed       fast  setup   170.3 ps  tns       0.0 ps  hold   -12.4 ps  tns     -42.9 ps  10 hold endpoints under 0
+   [INFO RSZ-0032] Inserted 96 hold buffers.
+   hold: repaired     slow  setup     1.0 ps  tns       0.0 ps  hold     8.6 ps  tns       0.0 ps  0 hold endpoints under 0
+   hold: repaired     fast  setup   170.3 ps  tns       0.0 ps  hold     4.0 ps  tns       0.0 ps  0 hold endpoints under 0
+   hold: 96 new cells, 0 resized
+   hold: 192 nets to route again
+
+(The counts of endpoints under zero are of paths found with one path an
+endpoint; the threshold ECO counted 16 at FF by its own search.) The
+routing of the 192 nets then ran twice and was stopped both times in the
+router's first pass, which works the whole die although it routes only the
+nets without wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Threads
+     - First pass
+     - Stopped
+   * - Trial, outside make, beside the sign-off run
+     - 6
+     - 10% after about 5 minutes, 28 GB after 17 minutes
+     - by a memory guard at 4 GB free, to keep the sign-off run alive
+   * - ``make hold``, alone at first, then beside run P11
+     - 8
+     - 10% after 4.5 minutes (19.2 GB), 35.7 GB after 17 minutes, short of
+       20%
+     - by hand, to give CI the memory
+
+No DRT-1231 stop came in either. At the pace of R4's main routing for the
+same pass, the first pass would take over an hour, and the stage's result
+is not known. The finish stage therefore still starts from the threshold
+ECO (``FINISH_FROM = 6_1_swap``).
+
 Clock skew on the routed wires
 ------------------------------
 

@@ -132,10 +132,10 @@ Debian packages it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (24 minutes at 8 threads on a clean clone of commit `f1caff4`, beside flow runs) |
+| `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (34 minutes on a clean clone of commit `a2ac796` with an empty HOME, beside a flow run) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage each, into `build/flow/`; a stage is redone when the content of its inputs changes |
 | `make scan`, `make cts`, `make grt`, `make route`, `make swap`, `make finish` | Scan stitching, the clock trees and their repair, global routing, detailed routing, the threshold ECO on the routed database, and fill, GDS, DEF and netlist |
-| `make hold` | Hold buffers on the routed database at the endpoints that the threshold ECO leaves, and the routing of the nets that they change (not yet used by `make finish`) |
+| `make hold` | Hold buffers on the routed database at the endpoints that the threshold ECO leaves, and the routing of the nets that they change (not yet used by `make finish`; its routing needs the machine's memory to itself) |
 | `make eco` | Repairs setup, slew and hold on the routed wires with buffers and sizing and routes the changed nets (used by `make finish` only with `FINISH_FROM=6_1_eco`; `FINISH_FROM=6_route` leaves out both ECOs) |
 | `make views` | The hand-off views in `build/views/`: GDS, netlist, scan chains, SDC for each mode, LEF, SPEF and Liberty at SS and FF, pin order, the timing model check and the routed picture |
 | `make signoff` | Rebuilds what is missing, then runs `signoff run signoff/pcl.toml` with every group and both modes and, beside it, the project's own checks (floorplan, IR feed points, clock report, scan shift, four-state reset, views), each logged in `build/flow/logs/own_CHECK.log`; `SIGNOFF_ARGS=--record` records the figures |
