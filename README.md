@@ -36,16 +36,16 @@ that run (the clone sat outside the project's place); CI compares it.
 | Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 438.6 Mpps (missed) | bench `mix`, CI on `6588794` |
 | Probe round trip | at most 6 cycles, equal at every bank | 4 cycles at all 12 banks | bench `latency`, CI on `f1caff4` |
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency`, CI on `f1caff4` |
-| Setup at SS, placed | WNS no worse than -45 ps | +6.1 ps, TNS 0 | R2 and R3, `095998a` and `c866b8e` |
+| Setup at SS, placed | WNS no worse than -45 ps | +5.3 ps, TNS 0 | P11 and CI, `a2ac796` |
 | Setup at SS, routed | no violation | +1.0 ps, met at every corner | R4S, sign-off on `0469742` |
 | Hold at SS, TT and FF, both modes | no violation | -6.9 ps SS, -6.3 ps TT (1 endpoint), -9.1 ps FF (7 endpoints) (missed) | R4S, sign-off on `0469742` |
 | Slew | at most 320 ps | met, worst 319.7 ps at SS | R4S, sign-off on `0469742` |
 | Static IR drop | within 3% per rail | VDD 1.43%, VSS 1.52% | R4S, sign-off on `0469742` |
 | Routing, DRC, LVS | clean | DRC and LVS pass; the router left 6 M4 spacing violations (missed) | R4S, sign-off on `0469742` |
-| SLVT share | at most 32% of cells | 13.4% placed | R3, `c866b8e` |
+| SLVT share | at most 32% of cells | 13.3% placed | P11, `a2ac796` |
 | Outline | aspect 1.29 to 1.31, 97,280 to 97,293 um2 | 272.97 x 356.40 um, aspect 1.306, 97,286.5 um2 | floorplan, RTL freeze `d2716a5` |
-| Utilization | 46% at RTL freeze | 46.5% (15,633 um2 of cells) | R3, `c866b8e` |
-| Cells | about 50,000 (estimate) | 106,479 after synthesis, 109,625 placed (missed) | R3, `c866b8e` |
+| Utilization | 46% at RTL freeze | 46.8% (15,939 um2 of cells) | P11, `a2ac796` |
+| Cells | about 50,000 (estimate) | 106,479 after synthesis, 110,604 placed (missed) | P11 and a make run of `a2ac796` |
 | Scan | at most 16 chains | 16 chains, every one shifted through the final netlist | B8, `make scan-sim` |
 | Power | reported | 135.9 mW at TT | R4S, sign-off on `0469742` |
 
