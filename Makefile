@@ -11,9 +11,11 @@ REPORTS := $(FLOW)/reports
 THREADS ?= 8
 export FLOW_THREADS := $(THREADS)
 # Detailed routing runs alone on the machine and takes most of the flow's
-# time: 1 h 37 min at 12 threads in run B8 (39 GB). Its result depends on
-# the thread count, which is fixed here.
-ROUTE_THREADS ?= 12
+# time: 4 h 51 min at 12 threads in run R4, which kept about 10.6 threads
+# busy, with a peak of 39 GB that did not grow with the thread count (the
+# hold ECO's routing reached 35.7 GB at 8 threads). Its result depends on the
+# thread count, which is fixed here at 14 of the machine's 15 cores.
+ROUTE_THREADS ?= 14
 
 RTL_FILES ?= $(shell python3 -c "import glob, json; print(' '.join(f for p in json.load(open('design.json'))['files'] for f in sorted(glob.glob(p))))")
 export RTL_FILES
@@ -113,7 +115,7 @@ $(FLOW)/6_1_eco_repair.hash: $(FLOW)/6_route.odb FORCE
 	@$(HASH) $@ flow/eco.tcl flow/port_buffers.tcl $(COMMON) $(CONSTRAINTS) $<
 
 $(FLOW)/6_1_eco.hash: $(FLOW)/6_1_eco_repair.odb FORCE
-	@$(HASH) $@ flow/eco_route.tcl $(COMMON) $<
+	@$(HASH) $@ flow/eco_route.tcl $(COMMON) $< ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(FLOW)/6_1_swap.hash: $(FLOW)/6_route.odb FORCE
 	@$(HASH) $@ flow/eco_swap.tcl $(COMMON) $(CONSTRAINTS) $<
@@ -122,13 +124,13 @@ $(FLOW)/6_2_hold_repair.hash: $(FLOW)/6_1_swap.odb FORCE
 	@$(HASH) $@ flow/eco_hold.tcl $(COMMON) $(CONSTRAINTS) $< $(FLOW)/6_1_swap_routed.spef
 
 $(FLOW)/6_2_hold.hash: $(FLOW)/6_2_hold_repair.odb FORCE
-	@$(HASH) $@ flow/eco_route.tcl $(COMMON) $< ECO_ROUTE_END_ITERATION=8
+	@$(HASH) $@ flow/eco_route.tcl $(COMMON) $< ECO_ROUTE_END_ITERATION=8 ROUTE_THREADS=$(ROUTE_THREADS)
 
-# Fill and views start from the threshold ECO on the routed database;
-# FINISH_FROM=6_route leaves it out, and FINISH_FROM=6_1_eco takes the
-# buffering ECO instead (its routing does not converge yet, see
-# runs/e1_routed_eco.rst)
-FINISH_FROM ?= 6_1_swap
+# Fill and views start from the hold ECO, which follows the threshold ECO on
+# the routed database; FINISH_FROM=6_1_swap leaves the hold ECO out,
+# FINISH_FROM=6_route both, and FINISH_FROM=6_1_eco takes the buffering ECO
+# instead (its routing does not converge yet, see runs/e1_routed_eco.rst)
+FINISH_FROM ?= 6_2_hold
 export FINISH_FROM
 $(FLOW)/6_final.hash: $(FLOW)/$(FINISH_FROM).odb FORCE
 	@$(HASH) $@ flow/finish.tcl $(COMMON) $(CONSTRAINTS) $< FINISH_FROM=$(FINISH_FROM)
@@ -161,13 +163,16 @@ $(FLOW)/6_1_eco_repair.odb: $(FLOW)/6_1_eco_repair.hash
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco_repair.log
 
 # A pin that the router finds without access frees its neighbourhood's nets
-# for the next attempt, at most four times. $(1) is the stage that holds the
+# for the next attempt, at most four times. The router runs alone on the
+# machine at the main routing's thread count, since its first pass works the
+# whole die with as much memory. $(1) is the stage that holds the
 # repairs, $(2) the routed stage, $(3) the router's last pass.
 define eco_route
 	@mkdir -p $(LOGS)
 	@pins=""; for attempt in 1 2 3 4; do \
 	  echo "eco: routing attempt $$attempt"; \
-	  if ECO_ROUTE_FROM=$(1) ECO_ROUTE_TO=$(2) ECO_ROUTE_END_ITERATION=$(3) ECO_UNROUTE="$$pins" $(OPENROAD) flow/eco_route.tcl > $(LOGS)/$(2)_$$attempt.log 2>&1; then \
+	  if ECO_ROUTE_FROM=$(1) ECO_ROUTE_TO=$(2) ECO_ROUTE_END_ITERATION=$(3) ECO_UNROUTE="$$pins" FLOW_THREADS=$(ROUTE_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl > $(LOGS)/$(2)_$$attempt.log 2>&1; then \
 	    cp $(LOGS)/$(2)_$$attempt.log $(LOGS)/$(2).log; grep "^eco:" $(LOGS)/$(2).log; exit 0; \
 	  fi; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/$(2)_$$attempt.log | head -1); \

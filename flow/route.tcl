@@ -11,12 +11,13 @@ set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_
 
 # Route in detail
 # The layers come from set_routing_layers above. Passes count from 0. The
-# first three rip up and route the whole die (28, 36 and 20 minutes at 12
-# threads in run B8); the later ones work only where violations are left
-# (11 minutes for the fourth, under 2 for the fifth), so the router runs
-# until it is clean or reaches the last pass. Run B8 stopped after the fifth
-# with 33 violations.
-set route_end_iteration 30
+# first three rip up and route the whole die (77, 106 and 51 minutes at 12
+# threads in run R4; 28, 36 and 20 in run B8); the later ones work only where
+# violations are left, so the router runs until it is clean or reaches the
+# last pass. Run R4 reached its last 6 violations at pass 7 and gained nothing
+# in the 22 passes after, which took 40 minutes; the router now stops after
+# pass 16, which leaves it nine passes past the point where R4 stopped gaining.
+set route_end_iteration 16
 set drc_report $report_dir/6_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
