@@ -77,7 +77,8 @@ Open, each in `signoff/pending` with its figure and cause:
   (`flow/eco_hold.tcl`, `make hold`) buffers them in the flow's figures
   (+8.6 ps at SS, +4.0 ps at FF, 96 buffers and 192 nets to route); the
   detailed routing of its nets, whose first pass still works the whole die,
-  has not finished, and `make finish` still starts from the threshold ECO.
+  has not finished on R4. `make finish` starts from the hold ECO since
+  commit `3f414a5`, so the next full run routes it.
 - Routing (R4S): 6 metal spacing violations on M4, each between the wire
   from the first read-data pin of a field table SRAM and the SRAM stacked
   against it with no gap (field engines 0 and 1 at the north-west, 3 and 2
@@ -134,8 +135,8 @@ Debian packages it uses.
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (34 minutes on a clean clone of commit `a2ac796` with an empty HOME, beside a flow run) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage each, into `build/flow/`; a stage is redone when the content of its inputs changes |
-| `make scan`, `make cts`, `make grt`, `make route`, `make swap`, `make finish` | Scan stitching, the clock trees and their repair, global routing, detailed routing, the threshold ECO on the routed database, and fill, GDS, DEF and netlist |
-| `make hold` | Hold buffers on the routed database at the endpoints that the threshold ECO leaves, and the routing of the nets that they change (not yet used by `make finish`; its routing needs the machine's memory to itself) |
+| `make scan`, `make cts`, `make grt`, `make route`, `make swap`, `make finish` | Scan stitching, the clock trees and their repair, global routing, detailed routing (14 threads, at most 17 passes), the threshold ECO on the routed database, and fill, GDS, DEF and netlist from the hold ECO (`FINISH_FROM=6_1_swap` leaves it out) |
+| `make hold` | Hold buffers on the routed database at the endpoints that the threshold ECO leaves, and the routing of the nets that they change, at the main routing's 14 threads (`make finish` starts from it since commit `3f414a5`; its routing needs the machine's memory to itself) |
 | `make eco` | Repairs setup, slew and hold on the routed wires with buffers and sizing and routes the changed nets (used by `make finish` only with `FINISH_FROM=6_1_eco`; `FINISH_FROM=6_route` leaves out both ECOs) |
 | `make views` | The hand-off views in `build/views/`: GDS, netlist, scan chains, SDC for each mode, LEF, SPEF and Liberty at SS and FF, pin order, the timing model check and the routed picture |
 | `make signoff` | Rebuilds what is missing, then runs `signoff run signoff/pcl.toml` with every group and both modes and, beside it, the project's own checks (floorplan, IR feed points, clock report, scan shift, four-state reset, views), each logged in `build/flow/logs/own_CHECK.log`; `SIGNOFF_ARGS=--record` records the figures |
