@@ -78,7 +78,11 @@ if {[info exists ::env(SWAP_HOLD_TARGET)]} {
 if {[info exists ::env(SWAP_SETUP_TARGET)]} {
   set swap_setup_target $::env(SWAP_SETUP_TARGET)
 }
-set swap_passes 4
+# Each kind of swap runs until a pass finds nothing to swap, at most
+# swap_passes times. On run R5's routes the setup swaps were still gaining
+# at the fourth pass (3 swaps) and stopped there with 2 clock-gate enable
+# endpoints at -1.9 ps, so the cap is 8.
+set swap_passes 8
 # A trial sets a tighter slew limit on the design (ps) to find work
 if {[info exists ::env(SWAP_SLEW_LIMIT)]} {
   set_max_transition $::env(SWAP_SLEW_LIMIT) [current_design]
