@@ -92,7 +92,63 @@ report_hold "repaired"
 rename design_is_routed {}
 rename design_is_routed_kept design_is_routed
 
-# Legalize the new cells only; every other cell is locked
+# Move each tie cell that lies far from its loads to their centroid
+# On run R5's routes one TIELOx1 at (238, 16) um drove four D pins in the
+# scheduler's slot unit at about (167, 205) um over about 260 um of wire,
+# 337 ps of slew at FF against the 320 ps limit. Synthesis maps the
+# constants of each module to one tie cell (hilomap -singleton), and nothing
+# after it keeps a tie cell near its loads. The moved cells are legalized
+# with the new ones and their nets routed again.
+set tie_max_distance_um 20.0
+set dbu [$block getDbUnitsPerMicron]
+set tie_moved {}
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out $iterm
+    }
+  }
+  if {$out eq "" || [$out getNet] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set loads 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set farthest 0.0
+  foreach iterm [[$out getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$load getName] eq [$inst getName]} {
+      continue
+    }
+    set load_box [$load getBBox]
+    set x [expr {([$load_box xMin] + [$load_box xMax]) / 2.0}]
+    set y [expr {([$load_box yMin] + [$load_box yMax]) / 2.0}]
+    incr loads
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set farthest [expr {max($farthest, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {$loads == 0 || $farthest <= $tie_max_distance_um * $dbu} {
+    continue
+  }
+  set x [expr {round($sum_x / $loads - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round($sum_y / $loads - ([$box yMax] - [$box yMin]) / 2.0)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend tie_moved [$inst getName]
+  puts [format "hold: tie cell %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %d loads, the farthest %.1f um away" \
+    [$inst getName] [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $loads [expr {$farthest / $dbu}]]
+}
+puts "hold: [llength $tie_moved] tie cells moved to their loads"
+
+# Legalize the new cells and the moved tie cells only; every other cell is locked
 set statuses [dict create]
 set new_cells {}
 set resized 0
@@ -101,6 +157,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $masters_before $name]} {
     if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
       incr resized
+    }
+    if {$name in $tie_moved} {
+      continue
     }
     dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
