@@ -351,3 +351,16 @@ beside this file give the cause and fix of each run that decided something.
      - not run
      - 15,939
      - :doc:`p11_table_gap_header_bound`
+   * - R5
+     - c775248 flow (b4837ca to route, c3af9b6 and c775248 for the ECOs),
+       own build folder, stages to the tree from a2ac796
+     - detailed routing clean; threshold ECO; hold ECO's repair (its routing
+       not finished)
+     - +0.2 after the threshold ECO (-37.4 routed)
+     - 0 (-0.17 routed)
+     - +8.3 (SS), -10.6 (FF) after the threshold ECO; +22.7 / +4.0 after the
+       hold repair
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`r5_head_routed`

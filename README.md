@@ -28,6 +28,14 @@ SRAMs, both in `signoff/pending` (`runs/r4s_signoff.rst`). Setup at every
 corner, slew, DRC, LVS and static IR drop pass. The lock was not compared in
 that run (the clone sat outside the project's place); CI compares it.
 
+Since then the head's flow has been run through detailed routing and both
+ECOs in run R5 (`runs/r5_head_routed.rst`, flow of commit `c775248`): the
+router ends clean (0 violations after its sixth pass, 2 h 56 min at 14
+threads), and in the flow's own figures setup is +0.2 ps at SS after the
+threshold ECO and hold +22.7 ps at SS and +4.0 ps at FF after the hold ECO's
+77 buffers. The detailed routing of the hold ECO's 154 nets, the finish
+stage and sign-off have not run on it, so none of R5 is signed off.
+
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
@@ -38,10 +46,12 @@ that run (the clone sat outside the project's place); CI compares it.
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency`, CI on `f1caff4` |
 | Setup at SS, placed | WNS no worse than -45 ps | +5.3 ps, TNS 0 | P11 and CI, `a2ac796` |
 | Setup at SS, routed | no violation | +1.0 ps, met at every corner | R4S, sign-off on `0469742` |
+| Setup and hold, routed, flow's figures | no violation | setup +0.2 ps at SS; hold +22.7 ps SS, +4.0 ps FF after the hold ECO's repair, its nets not yet routed (not signed off) | R5, `c775248` |
 | Hold at SS, TT and FF, both modes | no violation | -6.9 ps SS, -6.3 ps TT (1 endpoint), -9.1 ps FF (7 endpoints) (missed) | R4S, sign-off on `0469742` |
 | Slew | at most 320 ps | met, worst 319.7 ps at SS | R4S, sign-off on `0469742` |
 | Static IR drop | within 3% per rail | VDD 1.43%, VSS 1.52% | R4S, sign-off on `0469742` |
 | Routing, DRC, LVS | clean | DRC and LVS pass; the router left 6 M4 spacing violations (missed) | R4S, sign-off on `0469742` |
+| Routing, flow's router | clean | 0 violations (not signed off) | R5, `c775248` |
 | SLVT share | at most 32% of cells | 13.3% placed | P11, `a2ac796` |
 | Outline | aspect 1.29 to 1.31, 97,280 to 97,293 um2 | 272.97 x 356.40 um, aspect 1.306, 97,286.5 um2 | floorplan, RTL freeze `d2716a5` |
 | Utilization | 46% at RTL freeze | 46.8% (15,939 um2 of cells) | P11, `a2ac796` |
@@ -85,13 +95,21 @@ Open, each in `signoff/pending` with its figure and cause:
   at the south-west); the pin lies 48 nm from its SRAM's edge. The fix at
   the cause, a 0.096 um gap between the stacked tables, is in the flow since
   run P11 and passes the floorplan check at placement
-  (`runs/p11_table_gap_header_bound.rst`); it is not routed yet. B8's hub M1
-  violations and M2 shorts are gone in R4.
+  (`runs/p11_table_gap_header_bound.rst`); with it the head's flow routed
+  clean in run R5, not signed off yet. B8's hub M1 violations and M2 shorts
+  are gone in R4.
 - Clock skew: 110.4 ps at SS and 68.7 ps at FF on R4's routed wires (B8:
   124.1 and 65.7 ps) against the 60 and 35 ps budget of `doc/plan.rst`; the
   free-running tree alone is within 54.1 ps at SS, and the gated branches
   bring the spread. The same tree read 49.0 ps at SS after its repair on
-  placement estimates (run R3).
+  placement estimates (run R3); R5's tree on P11's placement reads 75.2 ps
+  at SS and 39.6 ps at FF at the same point, with 55 late clock gates left
+  without a delay buffer to take out.
+- Slew on one tie net (R5, flow's figures): a tie cell 260 um from its four
+  loads gave 337.7 ps at FF against 320 ps after the threshold ECO. The hold
+  ECO now moves a tie cell that lies over 20 um from its loads (commit
+  `c775248`; on R5 it moves that one); its routing has not run.
+
 Open without a failing check, listed here only:
 
 - In R4 the header output stage sits at the west edge with the first stage,
@@ -100,7 +118,8 @@ Open without a failing check, listed here only:
   estimates). No sign-off check fails on it (ports carry no slew limit). The
   flow now bounds the stage's registers to the east 14 um of the corridor
   (run P11, setup +5.3 ps at placement against R3's +6.1 ps, checked by
-  `make check-floorplan`); not routed yet.
+  `make check-floorplan`); routed in R5, where the bound holds and hold at
+  SS is met on the extracted wires.
 
 Open in `signoff/pending` as well:
 
@@ -112,12 +131,14 @@ A full sign-off from a clean checkout with an empty build folder (`make
 signoff`) has not been run on the flow of the head, whose floorplan and
 placement (run P11) differ from R4's, so R4S's figures are those of the flow
 of commit `0469742`. Its stages take, on this
-machine: 71 minutes from synthesis to the tree's repair (R3), 26 for global
-routing and 4 h 51 min for detailed routing at 12 threads (R4, whose router
-did B8's work pass for pass at about a third of B8's speed per CPU), 9 for
-the threshold ECO, the finish stage and views (about 20 minutes) and a full
-sign-off run (3 h 21 min in R4S): about 10 h 20 min in all, without the hold
-ECO's routing. The build folder keeps each finished stage, and `make` redoes
+machine: about 40 minutes from synthesis to the tree, 49 for the tree's
+repair and 28 for global routing (R5), 2 h 56 min for detailed routing at 14
+threads (R5; R4 took 4 h 51 min at 12 threads with about 28% more CPU time
+for each pass), 13 for the threshold ECO and 5 for the hold ECO's repair
+(R5), the hold ECO's routing (not yet measured to its end; its first pass
+ran at about half the main routing's pace in R5), the finish stage and views
+(about 20 minutes) and a full sign-off run (3 h 21 min in R4S): about 8 h 30
+min and more in all, longer than one working session here. The build folder keeps each finished stage, and `make` redoes
 only the stages whose inputs' content changed, so R4S ran only the sign-off
 on R4's stages. The figures above name the run they come from.
 
