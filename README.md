@@ -131,7 +131,7 @@ A full sign-off from a clean checkout with an empty build folder (`make
 signoff`) has not been run on the flow of the head, whose floorplan and
 placement (run P11) differ from R4's, so R4S's figures are those of the flow
 of commit `0469742`. Its stages take, on this
-machine: about 40 minutes from synthesis to the tree, 49 for the tree's
+machine: about 30 minutes from synthesis to the tree, 49 for the tree's
 repair and 28 for global routing (R5), 2 h 56 min for detailed routing at 14
 threads (R5; R4 took 4 h 51 min at 12 threads with about 28% more CPU time
 for each pass), 13 for the threshold ECO and 5 for the hold ECO's repair
