@@ -211,9 +211,10 @@ Started once before the tie move and stopped by hand 12 minutes in, to put
 the move in (the first pass at 10% after 3:57 at 14 threads and 21.0 GB,
 against 1:45 for the main routing's first pass). Started again on
 ``c775248``'s repair and stopped by hand in its pin access, to leave the
-machine to the project's CI run. At the pace of the first attempt the first
-pass alone would take well over an hour, so this routing needs a session of
-its own ahead of sign-off.
+machine to the project's CI run. If the first pass kept the first
+attempt's ratio to the main routing's (3:57 against 1:45 to 10%), it alone
+would take about 1 h 40 min (an estimate, not measured), so this routing
+needs most of a session ahead of sign-off.
 
 Against R4
 ----------
