@@ -247,6 +247,14 @@ Against R4
      - +8.6 / +4.0 (96 buffers, not routed)
      - +22.7 / +4.0 (77 buffers, routing below)
 
+Layout picture
+--------------
+
+``runs/r5_route.png``: ``6_route.odb`` written as DEF by ``write_def`` in a
+session of its own and drawn by ``flow/image.tcl`` (``IMAGE_STAGE=6_route``,
+KLayout in batch mode); the finish stage, which writes the DEF that ``make
+views`` draws, has not run on R5.
+
 State
 -----
 

@@ -8,11 +8,13 @@ The parser-to-editor header bus crosses it through two register stages. It
 is one flat ASAP7 block at 1.125 GHz with 24 SRAM macros, floorplanned
 around its hash-bank crossbar.
 
-<img src="runs/route.png" alt="Routed layout of run R4" width="320">
+<img src="runs/r5_route.png" alt="Routed layout of run R5" width="320">
 
-The routed layout of run R4, written by `make views` (`flow/image.tcl`): the
-banks in facing pairs at the north and south, the field tables at the west,
-and the scheduler's hub in the corridor between them.
+The routed layout of run R5 (detailed routing of the head's flow, before the
+ECOs), drawn by `flow/image.tcl` with `IMAGE_STAGE=6_route` from a DEF of
+`6_route.odb` written for it: the banks in facing pairs at the north and
+south, the field tables at the west, and the scheduler's hub in the corridor
+between them. `runs/route.png` is run R4's, written by `make views`.
 
 **Not signed off.** The last sign-off, run R4S (`make signoff
 SIGNOFF_ARGS="--record -j 12"` on a clean clone of commit `0469742`, on run
