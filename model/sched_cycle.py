@@ -4,6 +4,7 @@
 import argparse
 import random
 from collections import deque
+from multiprocessing import Pool
 
 BANKS = 12
 PORT_PAIR_LANES = 4
@@ -37,12 +38,12 @@ def probe_bank(kind, key):
 class Config:
     def __init__(self, **changes):
         self.contexts = 24
-        self.key_slots = 12
-        self.label_queue = 8
+        self.key_slots = 16
+        self.label_queue = 12
         self.engine_latency = 7
         self.address_lanes = 4
         self.final_lanes = 4
-        self.slots_per_lane = 2
+        self.slots_per_lane = 3
         self.ports = 8
         self.port_reach = 2
         self.classes = 4
@@ -224,11 +225,11 @@ class Generator:
 
 
 class Scheduler:
-    def __init__(self, cfg, workload, keys, res_ready_pattern=None):
+    def __init__(self, cfg, workload, keys, res_ready_pattern=None, seed=1):
         self.cfg = cfg
         self.workload = workload
         self.keys_total = keys
-        self.rng = random.Random(1)
+        self.rng = random.Random(seed)
         self.res_ready_pattern = res_ready_pattern
 
         self.cycle = 0
@@ -661,9 +662,14 @@ class Scheduler:
             slot.stage2_open -= 1
 
 
-def run(cfg, name, keys, warmup=200, quiet=False, res_ready_pattern=None):
-    title, workload = WORKLOADS[name] if name in WORKLOADS else (name, workload_idle_one_bank)
-    sched = Scheduler(cfg, workload, keys, res_ready_pattern)
+def run(cfg, name, keys, quiet=False, res_ready_pattern=None, seed=1, workload=None):
+    if workload is not None:
+        title = name
+    elif name in WORKLOADS:
+        title, workload = WORKLOADS[name]
+    else:
+        title, workload = name, workload_idle_one_bank
+    sched = Scheduler(cfg, workload, keys, res_ready_pattern, seed)
     limit = 40 * keys + 200
     while len(sched.retired) < keys and sched.cycle < limit:
         sched.step()
@@ -673,8 +679,13 @@ def run(cfg, name, keys, warmup=200, quiet=False, res_ready_pattern=None):
         raise RuntimeError(f"{name}: only {len(sched.retired)} of {keys} keys retired")
     order = [key["id"] for key in sched.retired]
     assert order == sorted(order), "results out of key order"
-    window = sched.retired[warmup:]
-    span = window[-1]["res_valid"] - window[0]["res_valid"]
+
+    # Measure at key acceptance, leaving out the first and last tenth. The
+    # transfer edges of the key port are exact to the key queue's two-cycle
+    # spacing, while res_valid jitters with the retirement at both ends.
+    skip = keys // 10
+    window = sched.retired[skip:keys - skip]
+    span = window[-1]["sent"] - window[0]["sent"]
     rate = (len(window) - 1) / span if span else 0.0
     latency = sum(key["res_valid"] - key["sent"] for key in window) / len(window)
     return {
@@ -682,8 +693,24 @@ def run(cfg, name, keys, warmup=200, quiet=False, res_ready_pattern=None):
         "ctx_peak": sched.ctx_peak, "slots_peak": sched.slots_peak,
         "latency": latency, "follows": sched.follows,
         "probes_per_key": sched.probes_issued / keys,
-        "history": sched.history[warmup:],
+        "history": sched.history[skip:],
     }
+
+
+PROCESSES = 8
+
+
+def measure(job):
+    changes, name, keys = job
+    result = run(Config(**changes), name, keys, quiet=True)
+    del result["history"]
+    return result
+
+
+# Yield results in job order as they finish, so that tables print row by row
+def run_jobs(worker, jobs):
+    with Pool(min(PROCESSES, len(jobs))) as pool:
+        yield from pool.imap(worker, jobs)
 
 
 PHASES = [
@@ -694,19 +721,26 @@ PHASES = [
 ]
 
 
-def print_phases(keys, points):
+def phase_means(job):
     # Mean cycles between the steps of a key slot in the 36/3 mix, for the
     # keys that issue probes at both stages
+    changes, keys = job
+    result = run(Config(**changes), "mix36_3", keys, quiet=True)
+    rows = []
+    for probes in (20, 2):
+        slots = [slot for slot in result["history"] if slot.stage1_probes == probes
+                 and all(start in slot.times and end in slot.times for start, end, _ in PHASES)]
+        rows.append((probes, [sum(slot.times[end] - slot.times[start] for slot in slots)
+                              / len(slots) for start, end, _ in PHASES]))
+    return rows
+
+
+def print_phases(keys, points):
     width = max([34] + [len(label) + 1 for label, _ in points])
     print(f"{'variant':<{width}}{'probes':>7}" + "".join(f"{title:>30}" for _, _, title in PHASES))
-    for label, changes in points:
-        result = run(Config(**changes), "mix36_3", keys, quiet=True)
-        for probes in (20, 2):
-            slots = [slot for slot in result["history"] if slot.stage1_probes == probes
-                     and all(start in slot.times and end in slot.times
-                             for start, end, _ in PHASES)]
-            means = [sum(slot.times[end] - slot.times[start] for slot in slots) / len(slots)
-                     for start, end, _ in PHASES]
+    results = run_jobs(phase_means, [(changes, keys) for _, changes in points])
+    for (label, _), rows in zip(points, results):
+        for probes, means in rows:
             print(f"{label:<{width}}{probes:>7}" + "".join(f"{mean:>30.1f}" for mean in means),
                   flush=True)
 
@@ -725,9 +759,70 @@ def print_table(rows):
     print(f"{'workload':<38} {'keys/cycle':>10} {'Mpps':>6} {'probes/key':>10} "
           f"{'ctx peak':>8} {'slot peak':>9} {'latency':>7}")
     for row in rows:
-        print(f"{row['title']:<38} {row['rate']:>10.3f} {row['mpps']:>6.0f} "
+        print(f"{row['title']:<38} {row['rate']:>10.4f} {row['mpps']:>6.0f} "
               f"{row['probes_per_key']:>10.2f} {row['ctx_peak']:>8} {row['slots_peak']:>9} "
               f"{row['latency']:>7.1f}")
+
+
+# Table draws: every draw takes new random labels, and in the web workload
+# every key of a draw shares one random set of two source-port and two
+# destination-port labels
+
+DRAW_KEYS = 3000
+DRAW_TARGET = 0.4996
+
+
+def draw_workload(name, draw):
+    if name == "uniform12":
+        return workload_uniform
+    rng = random.Random(1000 + draw)
+    ports = (random_labels(rng, 2), random_labels(rng, 2))
+
+    def workload(rng, index):
+        return make_key(rng, (2, 2), (2, 2), 2, 2, port_labels=ports)
+    return workload
+
+
+def measure_draw(job):
+    changes, name, draw = job
+    result = run(Config(**changes), name, DRAW_KEYS, quiet=True, seed=7919 * draw + 3,
+                 workload=draw_workload(name, draw))
+    return result["rate"], result["ctx_peak"], result["slots_peak"]
+
+
+def sizes(slots, levels, queue):
+    return {"key_slots": slots, "slots_per_lane": levels, "label_queue": queue}
+
+
+DRAW_POINTS = [
+    ("12 slots, pool 24, queue 8", sizes(12, 2, 8)),
+    ("16 slots, pool 24, queue 8", sizes(16, 2, 8)),
+    ("12 slots, pool 36, queue 8", sizes(12, 3, 8)),
+    ("12 slots, pool 24, queue 12", sizes(12, 2, 12)),
+    ("16 slots, pool 36, queue 8", sizes(16, 3, 8)),
+    ("16 slots, pool 24, queue 12", sizes(16, 2, 12)),
+    ("12 slots, pool 36, queue 12", sizes(12, 3, 12)),
+    ("design point, 16 slots, pool 36, queue 12", sizes(16, 3, 12)),
+]
+
+
+def print_draws(draws):
+    names = ("uniform12", "web_draw")
+    jobs = [(changes, name, draw) for _, changes in DRAW_POINTS for name in names
+            for draw in range(draws)]
+    print(f"Table draws, {draws} a workload, {DRAW_KEYS} keys a draw "
+          f"(keys/cycle; below: draws under {DRAW_TARGET})")
+    results = iter(run_jobs(measure_draw, jobs))
+    width = max(len(label) for label, _ in DRAW_POINTS) + 2
+    print(f"{'point':<{width}}{'workload':<11}{'min':>8}{'mean':>8}{'max':>8}{'below':>7}"
+          f"{'ctx peak':>9}{'slot peak':>10}")
+    for label, _ in DRAW_POINTS:
+        for name in names:
+            rows = [next(results) for _ in range(draws)]
+            rates = [row[0] for row in rows]
+            print(f"{label:<{width}}{name:<11}{min(rates):>8.4f}{sum(rates) / draws:>8.4f}"
+                  f"{max(rates):>8.4f}{sum(rate < DRAW_TARGET for rate in rates):>7}"
+                  f"{max(row[1] for row in rows):>9}{max(row[2] for row in rows):>10}", flush=True)
 
 
 VARIANTS = [
@@ -738,73 +833,106 @@ VARIANTS = [
     ("two keys in each generator", {"stage1_keys": 2, "stage2_keys": 2}),
     ("all three", {"stage2_order": "ready", "slot_choice": "rotate",
                    "stage1_keys": 2, "stage2_keys": 2}),
-    ("all three, 16 slots, pool 36", {"stage2_order": "ready", "slot_choice": "rotate",
-                                      "stage1_keys": 2, "stage2_keys": 2,
-                                      "key_slots": 16, "slots_per_lane": 3}),
 ]
 
 
-def stage_point(lanes, ports, slots, reach=2, **changes):
+# Every stage point names its slots, pool levels and label queue, so that a
+# row keeps its meaning when the defaults move
+def stage_point(lanes, ports, slots, reach=2, levels=3, queue=12, **changes):
     return dict(address_lanes=lanes, final_lanes=lanes, ports=ports, key_slots=slots,
-                port_reach=reach, **changes)
+                port_reach=reach, slots_per_lane=levels, label_queue=queue, **changes)
 
-
-LARGE_POOL = {"slots_per_lane": 3, "contexts": 32, "label_queue": 12}
 
 STAGE_POINTS = [
-    ("design point", {}),
-    ("6 lanes, 8 ports, 12 slots", stage_point(6, 8, 12)),
-    ("6 lanes, 8 ports, 16 slots", stage_point(6, 8, 16)),
-    ("6 lanes, 10 ports, 12 slots", stage_point(6, 10, 12)),
-    ("6 lanes, 10 ports, 16 slots", stage_point(6, 10, 16)),
-    ("8 lanes, 8 ports, 12 slots", stage_point(8, 8, 12)),
-    ("8 lanes, 8 ports, 16 slots", stage_point(8, 8, 16)),
-    ("8 lanes, 10 ports, 12 slots", stage_point(8, 10, 12)),
-    ("8 lanes, 10 ports, 16 slots", stage_point(8, 10, 16)),
-    ("6 lanes, 8 ports, 16 slots, any port", stage_point(6, 8, 16, "all")),
-    ("8 lanes, 8 ports, 16 slots, any port", stage_point(8, 8, 16, "all")),
-    ("8 lanes, 10 ports, 16 slots, any port", stage_point(8, 10, 16, "all")),
+    ("design point, 4 lanes, 8 ports, 16 slots, pool 36", stage_point(4, 8, 16)),
+    ("6 lanes, 8 ports, 16 slots, pool 48", stage_point(6, 8, 16)),
+    ("6 lanes, 10 ports, 16 slots, pool 48", stage_point(6, 10, 16)),
+    ("8 lanes, 8 ports, 16 slots, pool 60", stage_point(8, 8, 16)),
+    ("8 lanes, 10 ports, 16 slots, pool 60", stage_point(8, 10, 16)),
+    ("6 lanes, 8 ports, 16 slots, pool 48, any port", stage_point(6, 8, 16, "all")),
+    ("8 lanes, 8 ports, 16 slots, pool 60, any port", stage_point(8, 8, 16, "all")),
+    ("8 lanes, 10 ports, 16 slots, pool 60, any port", stage_point(8, 10, 16, "all")),
     ("the same, pick over two cycles", stage_point(8, 10, 16, "all", issue_delay=1)),
-    ("8 lanes, 10 ports, 24 slots, any port, pool 60, 32 contexts, queue 12",
-     stage_point(8, 10, 24, "all", **LARGE_POOL)),
+    ("8 lanes, 10 ports, 24 slots, pool 60, any port, 32 contexts",
+     stage_point(8, 10, 24, "all", contexts=32)),
     ("the same, pick over two cycles",
-     stage_point(8, 10, 24, "all", issue_delay=1, **LARGE_POOL)),
+     stage_point(8, 10, 24, "all", contexts=32, issue_delay=1)),
 ]
 
 
-def print_stages(keys, points):
+def print_points(points, keys):
     # One row a point, with the peaks of the 36/3 mix
     names = list(WORKLOADS)
+    jobs = [(changes, name, keys) for _, changes in points for name in names]
+    results = iter(run_jobs(measure, jobs))
     width = max(len(label) for label, _ in points) + 2
     print(f"{'point':<{width}}" + "".join(f"{name:>11}" for name in names)
           + f"{'mix Mpps':>9}{'pool':>5}{'ctx peak':>9}{'slot peak':>10}")
     for label, changes in points:
-        cfg = Config(**changes)
-        results = {name: run(cfg, name, keys, quiet=True) for name in names}
-        mix = results["mix36_3"]
-        print(f"{label:<{width}}" + "".join(f"{results[name]['rate']:>11.3f}" for name in names)
-              + f"{mix['mpps']:>9.0f}{cfg.pool_size():>5}{mix['ctx_peak']:>9}"
+        rows = {name: next(results) for name in names}
+        mix = rows["mix36_3"]
+        print(f"{label:<{width}}" + "".join(f"{rows[name]['rate']:>11.4f}" for name in names)
+              + f"{mix['mpps']:>9.0f}{Config(**changes).pool_size():>5}{mix['ctx_peak']:>9}"
               + f"{mix['slots_peak']:>10}", flush=True)
 
 
 def print_variants(keys):
-    for label, changes in VARIANTS:
-        print(f"{label}:", flush=True)
-        print_table([run(Config(**changes), name, keys, quiet=True) for name in WORKLOADS])
-        print()
+    jobs = [(changes, name, keys) for _, changes in VARIANTS for name in WORKLOADS]
+    results = iter(run_jobs(measure, jobs))
+    for label, _ in VARIANTS:
+        print(f"{label}:")
+        print_table([next(results) for _ in WORKLOADS])
+        print(flush=True)
+
+
+SWEEP = [
+    ("design point", {}),
+    ("capacity", {"issue_gap": 1, "contexts": 40, "label_queue": 12}),
+    ("16 contexts", {"contexts": 16}),
+    ("32 contexts", {"contexts": 32}),
+    ("8 key slots", {"key_slots": 8}),
+    ("12 key slots", {"key_slots": 12}),
+    ("label queue 6", {"label_queue": 6}),
+    ("label queue 8", {"label_queue": 8}),
+    ("pool 12 (one level a lane)", {"slots_per_lane": 1}),
+    ("pool 24 (two levels a lane)", {"slots_per_lane": 2}),
+    ("first-choice port only", {"port_reach": 1}),
+    ("any port (full crossbar)", {"port_reach": "all"}),
+    ("2 write ports a stage", {"classes": 2}),
+    ("shortcuts off", {"shortcuts": False}),
+]
+
+
+def print_sweep(keys):
+    names = list(WORKLOADS)
+    jobs = [(changes, name, keys) for _, changes in SWEEP for name in names]
+    results = iter(run_jobs(measure, jobs))
+    print(f"Sizing sweep, keys per cycle, {keys} keys a workload "
+          "(capacity: keys offered every cycle, 40 contexts)")
+    print(f"{'variant':<30}" + "".join(f"{name:>11}" for name in names) + f"{'ctx peak':>10}")
+    for label, _ in SWEEP:
+        rows = [next(results) for _ in names]
+        peak = max(row["ctx_peak"] for row in rows)
+        print(f"{label:<30}" + "".join(f"{row['rate']:>11.4f}" for row in rows) + f"{peak:>10}",
+              flush=True)
 
 
 def main():
+    global PROCESSES
     parser = argparse.ArgumentParser()
     parser.add_argument("--keys", type=int, default=4000)
     parser.add_argument("--sweep", action="store_true", help="also print the sizing sweep")
+    parser.add_argument("--draws", type=int, default=12,
+                        help="table draws a workload for the random-label table (0 to skip)")
     parser.add_argument("--variants", action="store_true",
                         help="print every workload for the scheduling variants")
     parser.add_argument("--phases", action="store_true",
                         help="print the mean time of each step of a key slot in the 36/3 mix")
     parser.add_argument("--stages", action="store_true",
                         help="print every workload for wider stages, more ports and slots")
+    parser.add_argument("--processes", type=int, default=PROCESSES)
     args = parser.parse_args()
+    PROCESSES = args.processes
 
     if args.phases:
         print_phases(args.keys, STAGE_POINTS if args.stages else VARIANTS[:5])
@@ -813,7 +941,7 @@ def main():
     if args.stages:
         print(f"Wider stages, {args.keys} keys a workload")
         print()
-        print_stages(args.keys, STAGE_POINTS)
+        print_points(STAGE_POINTS, args.keys)
         return
 
     if args.variants:
@@ -826,43 +954,20 @@ def main():
     print(f"Design point: {cfg.contexts} contexts, {cfg.key_slots} key slots, "
           f"label queue {cfg.label_queue}, pool {cfg.pool_size()} slots on {cfg.ports} ports, "
           f"{cfg.classes} write ports a stage, engine latency {cfg.engine_latency}")
-    rows = []
-    for name in WORKLOADS:
-        print(f"running {name} ({args.keys} keys)", flush=True)
-        rows.append(run(cfg, name, args.keys))
+    print(f"running {len(WORKLOADS)} workloads ({args.keys} keys each)", flush=True)
     print()
-    print_table(rows)
+    print_table(list(run_jobs(measure, [({}, name, args.keys) for name in WORKLOADS])))
     print()
     print(f"Idle latency, 1+1+1 probes on one bank: {idle_latency(cfg)} cycles "
           f"from the key transfer edge to res_valid")
 
+    if args.draws:
+        print()
+        print_draws(args.draws)
+
     if args.sweep:
         print()
-        print("Sizing sweep, keys per cycle (capacity: keys offered every cycle, 40 contexts)")
-        variants = [
-            ("design point", {}),
-            ("capacity", {"issue_gap": 1, "contexts": 40, "label_queue": 12}),
-            ("16 contexts", {"contexts": 16}),
-            ("8 key slots", {"key_slots": 8}),
-            ("16 key slots", {"key_slots": 16}),
-            ("label queue 6", {"label_queue": 6}),
-            ("pool 12 (one slot a lane)", {"slots_per_lane": 1}),
-            ("pool 36 (three slots a lane)", {"slots_per_lane": 3}),
-            ("first-choice port only", {"port_reach": 1}),
-            ("any port (full crossbar)", {"port_reach": "all"}),
-            ("2 write ports a stage", {"classes": 2}),
-            ("6 write ports a stage", {"classes": 6}),
-            ("shortcuts off", {"shortcuts": False}),
-            ("out-of-order stage-2 loads", {"stage2_order": "ready"}),
-            ("two keys a generator", {"stage1_keys": 2, "stage2_keys": 2}),
-        ]
-        names = list(WORKLOADS)
-        print(f"{'variant':<30}" + "".join(f"{name:>11}" for name in names) + f"{'ctx peak':>10}")
-        for label, changes in variants:
-            results = [run(Config(**changes), name, args.keys // 2, quiet=True) for name in names]
-            peak = max(result["ctx_peak"] for result in results)
-            print(f"{label:<30}" + "".join(f"{result['rate']:>11.3f}" for result in results)
-                  + f"{peak:>10}", flush=True)
+        print_sweep(args.keys // 2)
 
 
 if __name__ == "__main__":
