@@ -82,21 +82,25 @@ registers with their top-four merges. The count by unit is recorded in
 
 The scheduler's sizes were set by its cycle model (``python3
 model/sched_cycle.py --keys 4000 --sweep``) before the RTL, and are given with
-its rates in :doc:`scheduler`: 24 contexts, 12 key slots, a pool of 24
-candidates in 12 lanes of two, and four context write ports a stage. The
-model gives 0.481 keys a cycle (541 Mpps) for distinct random 12-probe keys,
-0.500 for web traffic and repeated keys, and 0.365 (410 Mpps) for the 36/3
-mix. On the frozen RTL the testbench's workload keys run at 563.2 Mpps, and its
-36/3 mix at 438.6 Mpps, short of the 562 Mpps that the requirements ask for
-while keys average 12 probes. The mix loses its time in the four probe lanes
-of each stage, which a key with full label sets keeps busy for about five
-cycles at each stage. Three design attempts have missed it, and none beyond
-the present design was built. Out-of-order stage-2 loads gain only 0.002 keys
-a cycle in the model. Wider stages, with eight lanes a stage, ten ports and
-16 key slots, raise the mix to 0.461 keys a cycle (519 Mpps) for about 34,000
-more cells. Only a crossbar from a pool of 60 entries to ten ports, with 24
-key slots and 32 contexts, comes within 0.001 keys a cycle of the target, for
-about 100,000 more cells and a pick over two cycles.
+its rates in :doc:`scheduler`: 24 contexts, 16 key slots, a label queue of 12,
+a pool of 36 candidates in 12 lanes of three, and four context write ports a
+stage. Measured at the key port, the model gives 0.500 keys a cycle
+(562 Mpps) for distinct random 12-probe keys, web traffic and repeated keys,
+and 0.406 (456 Mpps) for the 36/3 mix. The 12-probe keys and the web traffic
+keep 0.500 in each of 12 random table draws, while 12 key slots, a pool of 24
+or a label queue of 8 leaves at least one draw short. By estimate these sizes
+add about 17,600 cells, and they have not been synthesized yet. The 36/3 mix
+stays short of the 562 Mpps that the requirements ask for while keys average
+12 probes, and the testbench measures it at BENCH_MIX_MPPS Mpps. The mix
+loses its time in the four probe lanes of each stage, which a key with full
+label sets keeps busy for about five cycles at stage 1 and four at stage 2.
+Three design attempts have missed it, and none beyond the present design was
+built. Out-of-order stage-2 loads gain only 0.001 keys a cycle in the model.
+Wider stages, with eight lanes a stage and ten ports, raise the mix to 0.467
+keys a cycle (526 Mpps) for about 39,000 more cells. Only a crossbar from a
+pool of 60 entries to ten ports, with 24 key slots and 32 contexts, comes
+within 0.001 keys a cycle of the target, for about 82,500 more cells and a
+pick over two cycles.
 
 Memories
 --------

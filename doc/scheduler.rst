@@ -28,7 +28,7 @@ A key passes these structures in order.
      - Handle, follower link, final result, from issue to retirement
    * - Label queue
      - ``pcl_sched_labels``
-     - 8
+     - 12
      - Capped label sets and protocol label, from the engines to admission
    * - Recent keys
      - ``pcl_sched_recent``
@@ -36,7 +36,7 @@ A key passes these structures in order.
      - Address part, port part and protocol of the last four admitted keys
    * - Key slots
      - ``pcl_sched_slots``
-     - 12
+     - 16
      - Kept address-pair hits, port-pair hits, open probe counts, best final
        hit, from admission to the last final return
    * - Stage-1 generator
@@ -49,8 +49,8 @@ A key passes these structures in order.
      - Kept pair labels, port-pair labels and protocol label, 4 final lanes
    * - Candidate pool
      - ``pcl_sched_pool``
-     - 24
-     - Hashed probes, two levels for each of the 12 lanes
+     - 36
+     - Hashed probes, three levels for each of the 12 lanes
    * - Probe ports
      - ``pcl_sched_pool``
      - 8
@@ -69,7 +69,7 @@ Admission
 The label queue captures ``lab_*`` with the caps applied. Labels beyond the
 capped count are cleared, and the raw count and overflow flag are kept, so
 that two keys whose sets compare equal also classify alike. The queue is a
-head register with a seven-entry shift queue behind it. When the queue is
+head register with an eleven-entry shift queue behind it. When the queue is
 empty, ``lab_*`` goes straight into the head register, so the capture still
 takes one cycle. A key in the head register is admitted when the stage-1
 generator will be empty after this cycle and a key slot is free. It then
@@ -115,8 +115,8 @@ Pick and port assignment
 Each cycle the pool picks in three steps.
 
 1. Every bank keeps its oldest candidate.
-2. Every lane keeps the older of its two bank winners, so each lane issues at
-   most one probe a cycle.
+2. Every lane keeps the oldest of its three bank winners, so each lane issues
+   at most one probe a cycle.
 3. Lane r of every group reaches ports r and r + 4 only. Each winner asks
    first for its own port and takes the other one if no winner asked for that
    one first. The oldest request wins each port.
@@ -130,8 +130,8 @@ in that cycle. Blocks only occur around table writes, so this costs no rate
 in normal operation.
 
 Final probes are older than stage-1 probes. Within a stage, age is insertion
-order, kept in a registered 148-bit age matrix. The port wiring is as
-follows.
+order, kept in a registered 342-bit age matrix (276 bits for the 24 stage-1
+entries and 66 for the 12 final entries). The port wiring is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -140,19 +140,22 @@ follows.
      - First choice of
      - Second choice of
    * - r (0 to 3)
-     - address lane r level 0, port-pair lane r level 1, final lane r level 0
-     - the other level of each of these lanes
+     - address lane r levels 0 and 2, port-pair lane r level 1, final lane r
+       levels 0 and 2
+     - the other levels of these lanes
    * - r + 4
-     - address lane r level 1, port-pair lane r level 0, final lane r level 1
-     - the other level of each of these lanes
+     - address lane r level 1, port-pair lane r levels 0 and 2, final lane r
+       level 1
+     - the other levels of these lanes
 
 Picked probes leave the pool at the edge at which they enter the port issue
 registers. This edge is edge 0 of the four-cycle round trip. A port thus
-selects from six entries. The arbiter grants stay one-hot up to the data
+selects from nine entries. The arbiter grants stay one-hot up to the data
 select, and each lane's level is selected in parallel with the arbitration.
-A full 24:1 crossbar to the ports would raise the rate with 12-probe keys
-from 0.480 to 0.498 keys a cycle, at about 5,000 more cells and a pick path
-too long for one cycle, so it was not taken.
+A full crossbar from all 36 entries to the ports would raise the 36/3 mix
+from 0.396 to 0.450 keys a cycle and gain nothing with 12-probe keys. It
+would cost about 9,100 more cells and a pick path too long for one cycle,
+so it was not taken.
 
 Return combining
 ~~~~~~~~~~~~~~~~
@@ -191,15 +194,15 @@ Write ports
 ~~~~~~~~~~~
 
 Each stage has four write ports, one for each slot class (slot index modulo
-4). A key may enter a generator only when no probe of its class is left in
+4), and each class holds four of the 16 slots. A key may enter a generator only when no probe of its class is left in
 that stage's pool, and when the key in the generator belongs to another
 class or has no probe left to place. All probes of one class in the pool
 therefore belong to one key, and the returns of one cycle meet at most one
 key slot on each write port. No return can be lost for want of a write port.
 This limit was chosen over letting every slot accept every port. A top-four
-merge for each of 12 slots would cost about 12,000 cells, while four merges
-cost about 4,000 and lose no rate (see `Sizing`_). With only two write ports
-a stage, the rate with 12-probe keys falls to 0.378.
+merge for each of 16 slots would cost about 24,000 cells, while four merges
+cost about 6,000. With only two write ports a stage, the rate with 12-probe
+keys falls to 0.380 (see `Sizing`_).
 
 Completion and retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +214,7 @@ context once it is done, and ``retire_valid`` stays up until ``pcl_result``
 takes it. The head context and the one after it are both read from
 registered pointers, and the handshake only chooses between the two. A context is freed at that transfer, and ``ctx_avail`` returns the
 credit. ``ctx_avail`` is 1 while fewer than 24 contexts are in use and fewer
-than 8 keys are between issue and admission, so that the label queue can
+than 12 keys are between issue and admission, so that the label queue can
 never overflow.
 
 Repeated keys and repeated pairs
@@ -307,11 +310,19 @@ Sizing
 
 The sizes were set on the cycle-level model ``model/sched_cycle.py`` before
 the RTL was written, and the model was then brought into step with the RTL
-(the same lanes, pick, write ports, release rules and stage latencies). The
-figures below come from ``python3 model/sched_cycle.py --keys 4000 --sweep``.
-Keys are offered at every cycle, the key queue starts one key every two
-cycles, and 0.5 keys a cycle is the 562 Mpps target. Contexts and slots are
-peak occupancy.
+(the same lanes, pick, write ports, release rules and stage latencies). Run
+``python3 model/sched_cycle.py --keys 4000 --sweep`` to print the tables
+below. Keys are offered at every cycle and the key queue starts one key every
+two cycles, so 0.5 keys a cycle is the most that the key port takes. A rate
+of 0.4996 keys a cycle or more meets 562 Mpps.
+
+Every rate is measured at the key port. The model takes the transfer edges of
+the keys in key order, leaves out the first and the last tenth of the run, and
+divides the keys between the first and the last transfer by the cycles
+between them. This is exact to the two-cycle spacing of the key queue. A
+measure at ``res_valid`` would vary by about 0.0005 keys a cycle with the
+retirement at both ends of the window. Contexts and slots are given as peak
+occupancy.
 
 .. list-table:: Design point
    :header-rows: 1
@@ -323,29 +334,29 @@ peak occupancy.
      - Peak contexts
      - Peak key slots
    * - Distinct 12-probe keys (4+4+4)
-     - 0.481
-     - 541
+     - 0.500
+     - 562
      - 12.00
-     - 21
-     - 12
+     - 22
+     - 16
    * - 12-probe keys, same port labels (web)
      - 0.500
      - 562
      - 8.00
      - 20
-     - 12
+     - 15
    * - 36-probe and 3-probe mix, mean 12
-     - 0.365
-     - 410
+     - 0.406
+     - 456
      - 12.07
-     - 22
-     - 12
+     - 24
+     - 16
    * - The same mix, three full keys in every eleven
-     - 0.383
-     - 431
+     - 0.422
+     - 475
      - 12.00
-     - 22
-     - 12
+     - 24
+     - 16
    * - Repeated key (whole follow)
      - 0.500
      - 562
@@ -353,15 +364,140 @@ peak occupancy.
      - 16
      - 1
    * - Random label counts
-     - 0.495
-     - 557
+     - 0.500
+     - 562
      - 5.68
-     - 21
+     - 23
      - 12
 
 In the random mix the full keys arrive in runs and alone by chance. The
 second mix places them as the bench's ``mix`` run does, three in every eleven
-keys, and comes within 0.01 keys a cycle of the bench's 438.6 Mpps.
+keys. Under load a 12-probe key spends about 38 cycles from its transfer to
+its result, and a key of the 36/3 mix about 58.
+
+Random table draws
+~~~~~~~~~~~~~~~~~~
+
+Each row above uses one set of labels. The rate with 12-probe keys depends on
+how often the labels put two probes of one key on one bank, so the model also
+runs table draws. A draw gives every key new random labels and runs 3,000
+keys, and its rate is taken over keys 300 to 2,700. In the uniform draws each
+key has its own 12-bit labels and issues 12 probes (4+4+4). In the web draws
+all keys of a draw share one random set of two source-port and two
+destination-port labels and issue 8 probes. The option ``--draws N`` sets the
+number of draws a workload (12 by default, 0 to skip them).
+
+The table gives the design point and each combination of its three larger
+sizes with the smaller ones (12 key slots, a pool of 24, a label queue of 8).
+The rates are in keys a cycle, and a draw counts as below when it is under
+0.4996.
+
+.. list-table:: Table draws, 12 a workload
+   :header-rows: 1
+
+   * - Key slots
+     - Pool
+     - Label queue
+     - Uniform min
+     - Uniform mean
+     - Uniform below
+     - Web min
+     - Web mean
+     - Web below
+   * - 12
+     - 24
+     - 8
+     - 0.4772
+     - 0.4803
+     - 12
+     - 0.4862
+     - 0.4988
+     - 1
+   * - 16
+     - 24
+     - 8
+     - 0.4869
+     - 0.4899
+     - 12
+     - 0.5000
+     - 0.5000
+     - 0
+   * - 12
+     - 36
+     - 8
+     - 0.4900
+     - 0.4929
+     - 12
+     - 0.4881
+     - 0.4989
+     - 2
+   * - 12
+     - 24
+     - 12
+     - 0.4773
+     - 0.4803
+     - 12
+     - 0.4863
+     - 0.4989
+     - 1
+   * - 16
+     - 36
+     - 8
+     - 0.4995
+     - 0.4999
+     - 1
+     - 0.5000
+     - 0.5000
+     - 0
+   * - 16
+     - 24
+     - 12
+     - 0.4875
+     - 0.4898
+     - 12
+     - 0.5000
+     - 0.5000
+     - 0
+   * - 12
+     - 36
+     - 12
+     - 0.4913
+     - 0.4938
+     - 12
+     - 0.4887
+     - 0.4991
+     - 1
+   * - 16
+     - 36
+     - 12
+     - 0.5000
+     - 0.5000
+     - 0
+     - 0.5000
+     - 0.5000
+     - 0
+
+Only the design point keeps every draw at the rate. When the labels put two
+probes of a key on one bank, the key holds its slot for longer than the 24
+cycles that 12 slots cover at one key every two cycles. Sixteen slots alone
+bring the web draws to 0.500 but leave every uniform draw below 0.493, and a
+pool of 36 alone raises the uniform draws to at most 0.497. The two together
+leave one uniform draw in 12 at 0.4995, which the label queue of 12 closes.
+The label queue covers the cycles in which admission waits for a free slot
+whose class has no stage-1 probe left in the pool. Keys in the engines count
+against the label queue, so at one key every two cycles a queue of 8 leaves
+room for about four waiting keys and a queue of 12 for about eight. A wait
+that fills the queue stops the key queue, and the lost start is never made
+up. The peak contexts of these draws are 21 to 24. With 36 draws a workload
+(``--draws 36``) the design point again keeps every draw at 0.5000, and 16
+slots with a pool of 36 and a queue of 8 again leave one uniform draw at
+0.4995.
+
+Sensitivity
+~~~~~~~~~~~
+
+The sweep changes one size at a time from the design point, in runs of 2,000
+keys.
 
 .. list-table:: Sensitivity (keys a cycle)
    :header-rows: 1
@@ -371,54 +507,111 @@ keys, and comes within 0.01 keys a cycle of the bench's 438.6 Mpps.
      - Web
      - 36/3 mix
    * - Design point
-     - 0.480
-     - 0.499
-     - 0.359
-   * - 16 contexts
-     - 0.447
-     - 0.471
-     - 0.348
-   * - 8 key slots
-     - 0.365
-     - 0.346
-     - 0.294
-   * - 16 key slots
-     - 0.490
      - 0.500
-     - 0.371
-   * - Label queue of 6
-     - 0.478
-     - 0.497
-     - 0.356
-   * - Pool of 12 (one level a lane)
-     - 0.367
-     - 0.431
-     - 0.256
-   * - Pool of 36 (three levels a lane)
+     - 0.500
+     - 0.396
+   * - 16 contexts
+     - 0.446
+     - 0.473
+     - 0.357
+   * - 32 contexts
+     - 0.500
+     - 0.500
+     - 0.397
+   * - 8 key slots
+     - 0.366
+     - 0.346
+     - 0.298
+   * - 12 key slots
      - 0.492
      - 0.500
-     - 0.375
-   * - First-choice port only
-     - 0.423
-     - 0.495
-     - 0.323
-   * - Any port (full crossbar)
-     - 0.498
+     - 0.373
+   * - Label queue of 6
+     - 0.496
      - 0.500
-     - 0.381
+     - 0.390
+   * - Label queue of 8
+     - 0.500
+     - 0.500
+     - 0.396
+   * - Pool of 12 (one level a lane)
+     - 0.368
+     - 0.431
+     - 0.256
+   * - Pool of 24 (two levels a lane)
+     - 0.492
+     - 0.500
+     - 0.373
+   * - First-choice port only
+     - 0.424
+     - 0.500
+     - 0.324
+   * - Any port (full crossbar)
+     - 0.500
+     - 0.500
+     - 0.450
    * - Two write ports a stage
-     - 0.378
-     - 0.462
-     - 0.311
+     - 0.380
+     - 0.477
+     - 0.317
    * - Shortcuts off
-     - 0.480
-     - 0.471
-     - 0.359
+     - 0.500
+     - 0.499
+     - 0.396
 
-The model kept 24 contexts, since 16 lose 7% with 12-probe keys. The planned
-pool of 16 candidates does not reach the rate in this lane structure, so the
-pool has 24 entries. A key spends about 43 cycles from transfer to result
-under load, and the contexts never fill at the design point.
+The model keeps 24 contexts. Sixteen lose 11% with 12-probe keys, and 32
+gain nothing. The contexts fill in the 36/3 mix, but there the key slots and
+the lanes set the rate. The planned pool of 16 candidates does not reach the
+rate in this lane structure. Note that a label queue of 8 shows no loss in
+this single run, and only the draws above show it.
+
+Cost
+~~~~
+
+Nothing has been synthesized at the present sizes yet. Their cost is scaled
+from the cells by unit of run S1 (``pcl_sched_slots`` 29,902,
+``pcl_sched_pool`` 11,033, ``pcl_xbar_req`` 4,088 and ``pcl_xbar_ret``
+2,928), which had 12 key slots, a pool of 24 and a label queue of 8, and from
+the generators, contexts and label queue in `Size`_. These are estimates. The
+rules are the following.
+
+* Pool. Each entry holds 56 bits, each pair of entries in one stage an age
+  bit, and each port 105 flip-flops of issue register and tag pipeline. The
+  bank pick costs about 8 cells for each ordered pair of entries, the port
+  select about 0.6 cells for each bit of each entry that a port reaches, and
+  the rest about 110 cells an entry. A crossbar adds about 1.5 cells an
+  ordered pair for ranking the bank winners by age. The rest is fitted so
+  that 24 entries give the S1 count.
+* Key slots. A top-four merge of four kept and k new hits costs 1,500 cells
+  at k = 4, half of it scaled by its compare count (k(k-1)/2 + 4k) and half
+  by its k + 4 inputs. The best final hit costs about 40 cells for each pair
+  of final hits of a class. The rest is about 1,900 cells a slot. Nine tenths
+  of it scale with the slot count and one tenth with the ports.
+* Label queue and contexts. Each label-queue entry costs about 520 cells and
+  each context about 160.
+* Generators. Sixty percent of each generator scales with its lanes.
+* Crossbars scale with the ports.
+
+.. list-table:: Cells added by the present sizes
+   :header-rows: 1
+
+   * - Change
+     - Added cells
+   * - Key slots, 12 to 16
+     - 6,900
+   * - Pool, 24 to 36 entries
+     - 8,700
+   * - Label queue, 8 to 12 entries
+     - 2,100
+   * - Total
+     - 17,600
+
+The four merges and the best-hit compares stay, since the four classes do.
+Most of the pool's share is the bank pick, which compares 35 entries instead
+of 23 and grows with the square of the entries (5,700 cells). The age matrix
+grows from 148 to 342 bits. The block synthesized to 105,321 cells in run P9,
+so with these sizes it comes to about 123,000 cells, against the ceiling of
+100,000 in the limits.
 
 Scheduling variants
 ~~~~~~~~~~~~~~~~~~~
@@ -463,81 +656,73 @@ keys a cycle, and the peaks are those of the 36/3 mix.
      - Peak contexts
      - Peak slots
    * - Design point
-     - 0.481
-     - 0.500
-     - 0.365
-     - 0.383
-     - 0.500
-     - 0.495
-     - 22
-     - 12
-   * - Out-of-order stage-2 loads
-     - 0.481
-     - 0.500
-     - 0.367
-     - 0.387
-     - 0.500
-     - 0.495
-     - 23
-     - 12
-   * - Rotating slot classes
-     - 0.484
-     - 0.500
-     - 0.366
-     - 0.387
-     - 0.500
-     - 0.495
-     - 24
-     - 12
-   * - Two keys in the stage-1 generator
-     - 0.487
-     - 0.500
-     - 0.377
-     - 0.407
-     - 0.500
-     - 0.499
-     - 23
-     - 12
-   * - Two keys in each generator
-     - 0.488
-     - 0.500
-     - 0.379
-     - 0.412
-     - 0.500
-     - 0.499
-     - 24
-     - 12
-   * - All three
-     - 0.490
-     - 0.500
-     - 0.385
-     - 0.416
-     - 0.500
-     - 0.499
-     - 24
-     - 12
-   * - All three, 16 key slots, pool of 36
      - 0.500
      - 0.500
+     - 0.406
      - 0.422
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - Out-of-order stage-2 loads
+     - 0.500
+     - 0.500
+     - 0.406
+     - 0.423
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - Rotating slot classes
+     - 0.500
+     - 0.500
+     - 0.406
+     - 0.422
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - Two keys in the stage-1 generator
+     - 0.500
+     - 0.500
+     - 0.418
+     - 0.440
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - Two keys in each generator
+     - 0.500
+     - 0.500
+     - 0.420
+     - 0.449
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - All three
+     - 0.500
+     - 0.500
+     - 0.421
      - 0.449
      - 0.500
      - 0.500
      - 24
      - 16
 
-Out-of-order loads gain 0.002 on the mix. To see where the mix loses, run the
-model with ``--phases``, which prints the mean time between the steps of a key
-slot. A 3-probe key waits 3.8 cycles from its last stage-1 return to its stage-2
-load in admission order, and still 3.4 out of order. It then waits for the
-stage-2 generator itself, which a full key holds for 4.6 cycles while its 16
-final probes pass the four final lanes. The larger loss is at stage 1. A full
-key takes 5.8 cycles to place its stage-1 probes, against the 4 that its 16
-address pairs need in four lanes, because each lane issues at most one probe a
-cycle and final probes are older on every bank. No key is admitted while it
-does so. A second key in the stage-1 generator lets the short keys in, but
-their probes meet the full key's in the same lanes, so the full key then takes
-7.2 cycles and the mix gains only 0.012.
+All rows have the sizes of the design point. Out-of-order loads gain 0.001 on
+the mix. To see where the mix loses, run the model with ``--phases``, which
+prints the mean time between the steps of a key slot. A 3-probe key waits 4.2
+cycles from its last stage-1 return to its stage-2 load in admission order,
+and still 3.2 out of order. It then waits for the stage-2 generator itself,
+which a full key holds for 4.1 cycles while its 16 final probes pass the four
+final lanes. The larger loss is at stage 1. A full key takes 5.1 cycles to
+place its stage-1 probes, against the 4 that its 16 address pairs need in four
+lanes, because each lane issues at most one probe a cycle and final probes are
+older on every bank. No key is admitted while it does so. A second key in the
+stage-1 generator lets the short keys in, but their probes meet the full key's
+in the same lanes, so the full key then takes 6.3 cycles and the mix gains
+only 0.012.
 
 Wider stages
 ~~~~~~~~~~~~
@@ -562,7 +747,7 @@ RTL.
      - 4
      - Final lanes of stage 2
    * - ``slots_per_lane``
-     - 2
+     - 3
      - Pool levels of each lane
    * - ``ports``
      - 8
@@ -577,14 +762,20 @@ RTL.
 
 With a reach of two, the ports form two rows of ``ports / 2``. Lane l of the
 whole pool takes column l mod (``ports / 2``) and reaches that port in both
-rows, and level s asks first in row s. At eight ports this is the present
-wiring. At ten ports the columns run to five, so the address, port-pair and
-final lanes fall on different columns and every port is reached by the same
-number of lanes. With a crossbar the oldest ``ports`` bank winners are
-issued, and a lane may issue both of its levels in one cycle.
+rows, and level s asks first in row s mod 2. At eight ports this is the
+present wiring, except that the port-pair lanes of the RTL ask first in the
+other row, which changes the rates of the model by about 0.001. At ten ports
+the columns run to five, so the address, port-pair and final lanes fall on
+different columns and every port is reached by the same number of lanes. With
+a crossbar the oldest ``ports`` bank winners are issued, and a lane may issue
+several of its levels in one cycle.
 
-The rates below are in keys a cycle. The Mpps column and the peaks are those
-of the 36/3 mix, and the pool is counted in entries.
+Every point names its key slots, pool levels and label queue in the model, so
+that its row does not move with the defaults. All points have the 16 key
+slots, three levels a lane, 24 contexts and label queue of 12 of the design
+point, apart from the last two, which have 24 slots and 32 contexts. The
+rates below are in keys a cycle, and the Mpps column and the peaks are those
+of the 36/3 mix.
 
 .. list-table::
    :header-rows: 1
@@ -597,154 +788,99 @@ of the 36/3 mix, and the pool is counted in entries.
      - Repeated
      - Random
      - Mix Mpps
-     - Pool
      - Peak contexts
      - Peak slots
-   * - Design point
-     - 0.481
+   * - Design point, 4 lanes, 8 ports, pool of 36
      - 0.500
-     - 0.365
-     - 0.383
      - 0.500
-     - 0.495
-     - 410
+     - 0.406
+     - 0.422
+     - 0.500
+     - 0.500
+     - 456
      - 24
-     - 22
-     - 12
-   * - 6 lanes, 8 ports, 12 slots
+     - 16
+   * - 6 lanes, 8 ports, pool of 48
+     - 0.500
+     - 0.500
+     - 0.438
+     - 0.453
+     - 0.500
+     - 0.500
+     - 493
+     - 24
+     - 16
+   * - 6 lanes, 10 ports, pool of 48
+     - 0.500
+     - 0.500
+     - 0.441
+     - 0.462
+     - 0.500
+     - 0.500
+     - 497
+     - 24
+     - 16
+   * - 8 lanes, 8 ports, pool of 60
+     - 0.500
+     - 0.500
+     - 0.427
+     - 0.436
+     - 0.500
+     - 0.500
+     - 481
+     - 24
+     - 16
+   * - 8 lanes, 10 ports, pool of 60
+     - 0.500
+     - 0.500
+     - 0.467
+     - 0.495
+     - 0.500
+     - 0.500
+     - 526
+     - 24
+     - 16
+   * - 6 lanes, 8 ports, pool of 48, any port
+     - 0.500
+     - 0.500
      - 0.480
      - 0.500
-     - 0.396
-     - 0.421
      - 0.500
      - 0.500
-     - 445
-     - 32
-     - 24
-     - 12
-   * - 6 lanes, 8 ports, 16 slots
-     - 0.488
-     - 0.500
-     - 0.422
-     - 0.439
-     - 0.500
-     - 0.500
-     - 475
-     - 32
+     - 541
      - 24
      - 16
-   * - 6 lanes, 10 ports, 12 slots
-     - 0.487
-     - 0.500
-     - 0.402
-     - 0.431
+   * - 8 lanes, 8 ports, pool of 60, any port
      - 0.500
      - 0.500
-     - 452
-     - 32
-     - 24
-     - 12
-   * - 6 lanes, 10 ports, 16 slots
-     - 0.496
-     - 0.500
-     - 0.432
-     - 0.454
+     - 0.484
      - 0.500
      - 0.500
-     - 486
-     - 32
+     - 0.500
+     - 545
      - 24
      - 16
-   * - 8 lanes, 8 ports, 12 slots
-     - 0.479
-     - 0.500
-     - 0.404
-     - 0.420
+   * - 8 lanes, 10 ports, pool of 60, any port
      - 0.500
      - 0.500
-     - 455
-     - 40
-     - 24
-     - 12
-   * - 8 lanes, 8 ports, 16 slots
-     - 0.488
-     - 0.500
-     - 0.425
-     - 0.437
-     - 0.500
-     - 0.500
-     - 478
-     - 40
-     - 24
-     - 16
-   * - 8 lanes, 10 ports, 12 slots
-     - 0.489
-     - 0.500
-     - 0.429
-     - 0.450
-     - 0.500
-     - 0.500
-     - 483
-     - 40
-     - 24
-     - 12
-   * - 8 lanes, 10 ports, 16 slots
-     - 0.498
-     - 0.500
-     - 0.461
-     - 0.488
-     - 0.500
-     - 0.500
-     - 519
-     - 40
-     - 24
-     - 16
-   * - 6 lanes, 8 ports, 16 slots, any port
-     - 0.500
-     - 0.500
-     - 0.461
-     - 0.490
-     - 0.500
-     - 0.500
-     - 519
-     - 32
-     - 24
-     - 16
-   * - 8 lanes, 8 ports, 16 slots, any port
-     - 0.500
-     - 0.500
-     - 0.473
-     - 0.499
-     - 0.500
-     - 0.500
-     - 532
-     - 40
-     - 24
-     - 16
-   * - 8 lanes, 10 ports, 16 slots, any port
-     - 0.500
-     - 0.500
-     - 0.485
+     - 0.492
      - 0.500
      - 0.500
      - 0.500
-     - 546
-     - 40
+     - 553
      - 24
      - 16
    * - The same, pick over two cycles
      - 0.500
      - 0.500
-     - 0.482
-     - 0.498
+     - 0.487
+     - 0.499
      - 0.500
      - 0.500
-     - 542
-     - 40
+     - 548
      - 24
      - 16
-   * - 8 lanes, 10 ports, 24 slots, any port, pool 60, 32 contexts,
-       label queue of 12
+   * - 8 lanes, 10 ports, pool of 60, any port, 24 slots, 32 contexts
      - 0.500
      - 0.500
      - 0.499
@@ -752,7 +888,6 @@ of the 36/3 mix, and the pool is counted in entries.
      - 0.500
      - 0.500
      - 561
-     - 60
      - 30
      - 21
    * - The same, pick over two cycles
@@ -763,51 +898,31 @@ of the 36/3 mix, and the pool is counted in entries.
      - 0.500
      - 0.500
      - 561
-     - 60
      - 31
      - 22
 
 Wider lanes place a full key faster, but its probes then wait for their
-banks. With 8 lanes, 10 ports and 16 slots a full key places its stage-1
-probes in 3.4 cycles instead of 5.8 and holds the stage-2 generator for 2.2
-cycles instead of 4.6, while the time from placement to its last stage-1
-return grows from 8.6 to 11.6 cycles. These times come from ``--keys 2000
---stages --phases``, which prints them for every point. A crossbar to every port gains a further
-0.02 to 0.05 on the mix at the same lanes, so with a reach of two the port
-wiring becomes the limit. Sixteen slots gain 0.02 to 0.03 on the mix at
-every width. The contexts fill at every wider point, but 32 contexts with the
-label queue of 8 changed the mix by at most 0.001 in runs of 2,000 keys. The
-largest point was also run with 8,000 keys, which gives 0.4992 keys a cycle
-(561.6 Mpps), and 0.4994 (561.8 Mpps) with the two-cycle pick.
+banks. With 8 lanes and 10 ports a full key places its stage-1 probes in 2.7
+cycles instead of 5.1 and holds the stage-2 generator for 2.0 cycles instead
+of 4.1, while the time from placement to its last stage-1 return grows from
+10.5 to 13.1 cycles. These times come from ``--keys 2000 --stages
+--phases``, which prints them for every point. At eight ports, 8 lanes do
+worse than 6 on the mix, because five lanes then share each pair of ports. A
+crossbar to every port gains a further 0.025 to 0.057 on the mix at the same
+lanes, so with a reach of two the port wiring becomes the limit. The contexts
+fill at every point with 16 slots, but at the design point 32 contexts change
+the mix by 0.001 (see `Sensitivity`_). The largest point was also run with
+8,000 keys, which gives 0.4991 keys a cycle (561.5 Mpps), and 0.4994
+(561.8 Mpps) with the two-cycle pick.
 
 Cost of the wider stages
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cost of each point is scaled from the cells by unit of run S1
-(``pcl_sched_slots`` 29,902, ``pcl_sched_pool`` 11,033, ``pcl_xbar_req``
-4,088 and ``pcl_xbar_ret`` 2,928) and from the generators, contexts and label
-queue in `Size`_. These are estimates, and nothing was synthesized. The
-rules are the following.
-
-* Pool. Each entry holds 56 bits, each pair of entries in one stage an age
-  bit, and each port 105 flip-flops of issue register and tag pipeline. The
-  bank pick costs about 8 cells for each ordered pair of entries, the port
-  select about 0.6 cells for each bit of each entry that a port reaches, and
-  the rest about 110 cells an entry. A crossbar adds about 1.5 cells a pair
-  for ranking the bank winners by age. The rest is fitted so that the
-  design point gives the S1 count. A 24:1 crossbar then comes out at about
-  5,700 more cells, against the 5,000 given in `Pick and port assignment`_.
-* Key slots. A top-four merge of four kept and k new hits costs 1,500 cells
-  at k = 4, half of it scaled by its compare count (k(k-1)/2 + 4k) and half
-  by its k + 4 inputs. The best final hit costs about 40 cells for each pair
-  of final hits of a class. The rest, about 1,900 cells a slot, scales with
-  the slot count, with a tenth of it taken as scaling with the ports.
-* Generators. Sixty percent of each generator scales with its lanes.
-* Crossbars scale with the ports.
-
-A merge takes at most one new hit from each address lane, and at most one
-from each port, so k is the lane count with a reach of two and the port count
-with a crossbar. The added cells, against the present block, are these.
+The cost of each point is estimated with the rules in `Cost`_, and nothing
+was synthesized. A merge takes at most one new hit from each address lane,
+and at most one from each port, so k is the lane count with a reach of two
+and the port count with a crossbar. The cells below are added to those of
+the design point, and the merge column gives the cells of one merge.
 
 .. list-table::
    :header-rows: 1
@@ -816,88 +931,60 @@ with a crossbar. The added cells, against the present block, are these.
      - Pool
      - Key slots (merge)
      - Generators
-     - Crossbars, contexts, label queue
+     - Crossbars, contexts
      - Added
-   * - 6 lanes, 8 ports, 12 slots
-     - 5,500
+   * - 6 lanes, 8 ports
+     - 11,000
      - 4,500 (2,300)
      - 1,000
      - 0
-     - 11,000
-   * - 6 lanes, 8 ports, 16 slots
-     - 5,500
-     - 11,400 (2,300)
-     - 1,000
-     - 0
-     - 18,000
-   * - 6 lanes, 10 ports, 12 slots
-     - 5,700
+     - 16,500
+   * - 6 lanes, 10 ports
+     - 11,200
      - 5,100 (2,300)
      - 1,000
      - 1,800
-     - 13,500
-   * - 6 lanes, 10 ports, 16 slots
-     - 5,700
-     - 12,000 (2,300)
-     - 1,000
-     - 1,800
-     - 20,500
-   * - 8 lanes, 8 ports, 12 slots
-     - 12,100
+     - 19,000
+   * - 8 lanes, 8 ports
+     - 24,400
      - 10,200 (3,200)
      - 2,100
      - 0
-     - 24,500
-   * - 8 lanes, 8 ports, 16 slots
-     - 12,100
-     - 17,100 (3,200)
-     - 2,100
-     - 0
-     - 31,000
-   * - 8 lanes, 10 ports, 12 slots
-     - 12,300
+     - 36,500
+   * - 8 lanes, 10 ports
+     - 24,600
      - 10,800 (3,200)
      - 2,100
      - 1,800
-     - 27,000
-   * - 8 lanes, 10 ports, 16 slots
-     - 12,300
-     - 17,700 (3,200)
-     - 2,100
-     - 1,800
-     - 34,000
-   * - 6 lanes, 8 ports, 16 slots, any port
-     - 13,400
-     - 17,100 (3,200)
+     - 39,000
+   * - 6 lanes, 8 ports, any port
+     - 24,100
+     - 10,200 (3,200)
      - 1,000
      - 0
-     - 31,500
-   * - 8 lanes, 8 ports, 16 slots, any port
-     - 22,500
-     - 17,100 (3,200)
+     - 35,500
+   * - 8 lanes, 8 ports, any port
+     - 41,800
+     - 10,200 (3,200)
      - 2,100
      - 0
-     - 41,500
-   * - 8 lanes, 10 ports, 16 slots, any port
-     - 25,400
-     - 24,500 (4,200)
+     - 54,000
+   * - 8 lanes, 10 ports, any port
+     - 46,000
+     - 17,700 (4,200)
      - 2,100
      - 1,800
-     - 54,000
-   * - 8 lanes, 10 ports, 24 slots, any port, pool 60, 32 contexts,
-       label queue of 12
-     - 54,700
-     - 38,300 (4,200)
+     - 67,500
+   * - 8 lanes, 10 ports, any port, 24 slots, 32 contexts
+     - 46,000
+     - 31,400 (4,200)
      - 2,100
-     - 5,100
-     - 100,000
+     - 3,000
+     - 82,500
 
-A pick over two cycles adds a register stage of about 1,000 cells. The
-key-slot figures start from the S1 count, which includes the registers added
-for timing, so they are higher than the first-synthesis figures used in
-`Open items`_. The block synthesizes to 105,321 cells at present (run P9),
-so even the smallest point takes it further past the ceiling of 100,000
-cells in the limits.
+A pick over two cycles adds a register stage of about 1,000 cells. The design
+point itself is about 17,600 cells above the block of run P9, so every point
+takes the block further past the ceiling of 100,000 cells in the limits.
 
 These structures would lengthen. The pick and the merge already hold the
 longest paths of the scheduler (see `Timing`_).
@@ -911,10 +998,10 @@ longest paths of the scheduler (see `Timing`_).
      - 8 lanes
      - Crossbar
    * - Entries that each bank pick compares
-     - 23
-     - 31
-     - 39
-     - 31 to 59
+     - 35
+     - 47
+     - 59
+     - 47 to 59
    * - Lanes that share one pair of ports
      - 3
      - 4 (3 or 4 at 10 ports)
@@ -941,63 +1028,65 @@ longest paths of the scheduler (see `Timing`_).
      - 8
      - 8
 
-The bank pick gains one level of its AND tree from 32 entries, and the fan-out
-of every entry's bank field grows with the pool. The merge ranks 4 + k
-entries by counting the registered compare bits, so from k = 8 each rank
-count and each position select gains a level. This merge is already the
-worst path of run B7. A crossbar must also rank the bank winners by age
-before it selects one of 40 or 60 entries for each port, which is the path
-that was judged too long for one cycle at 24 entries. The two-cycle rows
-assume that this pick is split with the probes leaving the pool at the first
-edge, so the round trip from the port issue register is still four cycles.
-Ten ports widen each bank's request select from 8 to 10 inputs and add two
-46-bit requests and two 29-bit returns to the trunks to the far banks.
+The bank pick gains one level of its AND tree beyond 32 entries, which the
+36 entries of the design point already pass, and the fan-out of every entry's
+bank field grows with the pool. The merge ranks 4 + k entries by counting the
+registered compare bits, so from k = 8 each rank count and each position
+select gains a level. This merge is already the worst path of run B7. A
+crossbar must also rank the bank winners by age before it selects one of 48
+or 60 entries for each port, which is the path that was judged too long for
+one cycle at 24 entries. The two-cycle rows assume that this pick is split
+with the probes leaving the pool at the first edge, so the round trip from
+the port issue register is still four cycles. Ten ports widen each bank's
+request select from 8 to 10 inputs and add two 46-bit requests and two 29-bit
+returns to the trunks to the far banks.
 
 Conclusion of the third attempt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No point with a reach of two reaches 0.5 keys a cycle on the 36/3 mix. The
-best, 8 lanes a stage with 10 ports and 16 slots, gives 0.461 (519 Mpps) for
-about 34,000 more cells. A crossbar to every port gives 0.485 (546 Mpps) at
-10 ports for about 54,000 cells. Only the crossbar with 10 ports, a pool of
-60, 24 slots, 32 contexts and a label queue of 12 comes within 0.001 keys a
-cycle of 0.5 (561.6 Mpps over 8,000 keys). It fits the accepted range of 8 to
-10 ports, but it needs about 100,000 more cells, which roughly doubles the
-block, and a pick over two cycles. The spaced mix, which the bench runs,
-reaches 0.499 with 8 lanes, 8 ports and a crossbar, for about 41,500 cells.
-None of these points is built, and the RTL keeps four lanes a stage.
+best, 8 lanes a stage with 10 ports, gives 0.467 (526 Mpps) for about 39,000
+more cells. A crossbar to every port gives 0.492 (553 Mpps) at 10 ports for
+about 67,500 cells. Only the crossbar with 10 ports, 24 slots and 32
+contexts comes within 0.001 keys a cycle of 0.5 (561.5 Mpps over 8,000
+keys). It fits the accepted range of 8 to 10 ports, but it needs about 82,500
+more cells on top of the design point, which with the design point's own
+17,600 roughly doubles the block, and a pick over two cycles. The spaced mix,
+which the bench runs, reaches 0.500 with 6 lanes, 8 ports and a crossbar, for
+about 35,500 cells. None of these points is built, and the RTL keeps four
+lanes a stage.
 
 Open items
 ~~~~~~~~~~
 
-Two targets are not met in the model. With distinct 12-probe keys the
-scheduler reaches 0.481 keys a cycle (541 Mpps against 562), because its
-capacity with these keys is 0.479 and the key queue cannot start keys faster
-than one every two cycles to make up lost slots. Sixteen key slots with a
-36-entry pool would close the gap (0.500), at roughly 2,500 more cells, and
-raise the 36/3 mix to 0.404. The bench's own 12-probe keys run at 563.2 Mpps.
+The 12-probe target is met in the model. Distinct 12-probe keys and web
+traffic run at 0.5000 keys a cycle in every table draw (see `Random table
+draws`_).
 
-The 36/3 mix reaches 0.365 keys a cycle (410 Mpps), and 0.383 with the full
-keys spaced as on the bench, which measures 438.6 Mpps. Keys offered every
-cycle give the same rate, so the key queue is not the limit. Out-of-order
-stage-2 loads were the second design attempt for this case and were not taken
-into the RTL, since they gain 0.002 (see `Scheduling variants`_). Every
-variant with the present four lanes a stage and 12 key slots stays below
-0.39, and all of them together with 16 slots and a 36-entry pool reach 0.422.
-The time is lost in the four lanes of each stage, which a full key keeps busy
-for about five cycles at stage 1 and again at stage 2, not in the order of
-the stage-2 loads.
+The 36/3 mix is not met. It reaches 0.406 keys a cycle (456 Mpps) in the
+model, and 0.422 (475 Mpps) with the full keys spaced as on the bench. On the
+bench the mix runs at BENCH_MIX_MPPS Mpps with the present sizes. Keys
+offered every cycle give about the same rate, so the key queue is not the
+limit. Out-of-order stage-2 loads were the second design attempt for this
+case and were not taken into the RTL, since they gain 0.001 (see `Scheduling
+variants`_). Every variant with four lanes a stage stays below 0.43, and all
+of them together reach 0.421. The time is lost in the four lanes of each
+stage, which a full key keeps busy for about five cycles at stage 1 and four
+at stage 2, not in the order of the stage-2 loads.
 
 Wider stages were the third attempt (see `Wider stages`_). With a reach of
-two ports a lane, the best point (8 lanes a stage, 10 ports, 16 slots) gives
-0.461 keys a cycle for about 34,000 more cells, and its full keys then wait
-for their banks and ports rather than for their lanes. Only a crossbar to
-every port with a pool of 60, 24 slots and 32 contexts comes within 0.001 of
-0.5, at 10 ports and about 100,000 more cells. The mix therefore stays open
-after three attempts, at 438.6 Mpps on the bench.
+two ports a lane, the best point (8 lanes a stage, 10 ports) gives 0.467 keys
+a cycle for about 39,000 more cells, and its full keys then wait for their
+banks and ports rather than for their lanes. Only a crossbar to every port
+with 24 slots and 32 contexts comes within 0.001 of 0.5, at 10 ports and
+about 82,500 more cells. The mix therefore stays open after three attempts.
 
 Size
 ----
+
+The counts in this section are of the RTL with 12 key slots, a pool of 24
+and a label queue of 8, and will be replaced by those of the synthesis at
+the present sizes. The new counts are NEW_SYNTH.
 
 A first synthesis (Yosys with ``synth -flatten`` and ABC to the ASAP7 RVT
 slow-corner Liberty, each top module on its own) gives the counts below. The
@@ -1082,6 +1171,12 @@ extra ports stay idle.
 
 Timing
 ------
+
+The path tables in this section are of the RTL with 12 key slots, a pool of
+24 and a label queue of 8, and will be replaced by those of the synthesis at
+the present sizes. The new figures are NEW_SYNTH. Note that the bank pick now
+compares 35 entries instead of 23 and the port select takes one of nine
+entries instead of six, so the pick is the first path to check.
 
 To estimate the scheduler on its own, synthesize ``pcl_probe_sched`` flat
 with the flow's ABC script to the ASAP7 LVT and RVT slow-corner libraries at
