@@ -51,6 +51,7 @@ module pcl_probe_sched #(
   logic [172:0] next_head;
   logic [3:0]   pending;
   logic [4:0]   ctx_used;
+  logic [4:0]   ctx_used_next;
 
   pcl_sched_labels #(
     .DEPTH (QUEUE)
@@ -519,19 +520,31 @@ module pcl_probe_sched #(
     .retire_data  (retire_data),
     .retire_taken (retire_taken),
     .retire_ctx   (retire_ctx),
-    .used         (ctx_used)
+    .used         (ctx_used),
+    .used_next    (ctx_used_next)
   );
 
   // Context occupancy
+  // The peak is loaded from the count's next value, so that it changes at the
+  // same edge as the count. Loaded from the count register, it would trail it
+  // by a cycle, and a read in that cycle would show the peak below the count.
   assign stat_ctx_count = ctx_used;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stat_ctx_peak <= '0;
     end else if (stat_peak_clear) begin
-      stat_ctx_peak <= ctx_used;
-    end else if (ctx_used > stat_ctx_peak) begin
-      stat_ctx_peak <= ctx_used;
+      stat_ctx_peak <= ctx_used_next;
+    end else if (ctx_used_next > stat_ctx_peak) begin
+      stat_ctx_peak <= ctx_used_next;
+    end
+  end
+
+  // Check that no read can show the peak below the count
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (stat_ctx_peak >= stat_ctx_count)
+        else $error("context peak %0d below the count %0d", stat_ctx_peak, stat_ctx_count);
     end
   end
 

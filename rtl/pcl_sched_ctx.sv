@@ -24,7 +24,8 @@ module pcl_sched_ctx #(
   output logic        retire_taken,
   output logic [4:0]  retire_ctx,
 
-  output logic [4:0]  used
+  output logic [4:0]  used,
+  output logic [4:0]  used_next
 );
 
   logic [15:0]         handle [CONTEXTS];
@@ -69,6 +70,8 @@ module pcl_sched_ctx #(
     end
   end
 
+  assign used_next = used + 5'(issue_valid) - 5'(retire_taken);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_ptr <= '0;
@@ -87,7 +90,7 @@ module pcl_sched_ctx #(
         head <= head_next;
         head_next <= step(head_next);
       end
-      used <= used + 5'(issue_valid) - 5'(retire_taken);
+      used <= used_next;
     end
   end
 
