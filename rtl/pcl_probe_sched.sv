@@ -40,8 +40,8 @@ module pcl_probe_sched #(
 );
 
   localparam int CONTEXTS = 24;
-  localparam int SLOTS = 12;
-  localparam int QUEUE = 8;
+  localparam int SLOTS = 16;
+  localparam int QUEUE = 12;
 
   // Label queue and credits
   logic         admit;
@@ -180,15 +180,63 @@ module pcl_probe_sched #(
   logic [1:0]       gen1_class;
   logic             slot_found;
 
-  always_comb begin
-    slot_found = 1'b0;
-    new_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_vacant[s] && !class_busy1[s % 4]
-          && !(gen1_pending && gen1_class == 2'(s % 4))) begin
-        slot_found = 1'b1;
-        new_slot = 4'(s);
+  // The lowest vacant slot of each class and their order come from registers
+  // alone, so that the class checks, which start at the pool's valid bits,
+  // only choose among four candidates.
+  logic [3:0] class_vacant;
+  logic [3:0] class_first [4];
+  logic       class_before [4][4];
+  logic [3:0] class_ok;
+  logic [3:0] class_pick;
+
+  for (genvar c = 0; c < 4; c++) begin : g_class
+    always_comb begin
+      class_vacant[c] = 1'b0;
+      class_first[c] = 4'(c);
+      for (int u = SLOTS / 4 - 1; u >= 0; u--) begin
+        if (slot_vacant[4*u + c]) begin
+          class_vacant[c] = 1'b1;
+          class_first[c] = 4'(4*u + c);
+        end
       end
+    end
+
+    for (genvar d = 0; d < 4; d++) begin : g_order
+      assign class_before[c][d] = class_first[c] < class_first[d];
+    end
+
+    assign class_ok[c] = class_vacant[c] & ~class_busy1[c] & ~(gen1_pending & gen1_class == 2'(c));
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      class_pick[c] = class_ok[c];
+      for (int d = 0; d < 4; d++) begin
+        if (d != c && class_ok[d] && class_before[d][c]) begin
+          class_pick[c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign slot_found = |class_ok;
+
+  always_comb begin
+    new_slot = '0;
+    for (int c = 0; c < 4; c++) begin
+      new_slot = new_slot | (class_first[c] & {4{class_pick[c]}});
+    end
+  end
+
+  // Check that the choice is the lowest vacant slot of a free class
+  always_ff @(posedge clk) begin
+    if (!rst && slot_found) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        assert (!(4'(s) < new_slot && slot_vacant[s] && class_ok[s % 4]))
+          else $error("slot %0d chosen over the lower slot %0d", new_slot, s);
+      end
+      assert (slot_vacant[new_slot] && class_ok[new_slot[1:0]])
+        else $error("slot %0d chosen but not free", new_slot);
     end
   end
 

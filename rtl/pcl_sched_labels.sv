@@ -1,6 +1,6 @@
 // Label queue
 module pcl_sched_labels #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst,

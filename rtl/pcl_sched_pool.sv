@@ -27,36 +27,49 @@ module pcl_sched_pool (
   output logic [3:0]   probe_count
 );
 
-  // Entry e = 8 g + 2 r + h holds level h of lane r of group g (address
-  // pairs, port pairs, final probes). Entries 0 to 15 are stage 1.
-  localparam int ENTRIES = 24;
+  // Entry e = 12 g + 3 r + h holds level h of lane r of group g (address
+  // pairs, port pairs, final probes). Entries 0 to 23 are stage 1.
+  localparam int LEVELS = 3;
+  localparam int ENTRIES = 12 * LEVELS;
 
   logic [ENTRIES-1:0] valid;
   logic [55:0]        entry [ENTRIES];
-  logic [11:0]        pointer;
+  logic [3:0]         entry_class [ENTRIES];
   logic [ENTRIES-1:0] insert;
   logic [ENTRIES-1:0] taken;
   logic               earlier [ENTRIES][ENTRIES];
   logic               older [ENTRIES][ENTRIES];
 
   function automatic logic stage2(input int e);
-    return e >= 16;
+    return e >= 8 * LEVELS;
   endfunction
 
-  // Write a lane's probe into its free level, alternating when both are free
+  // Write a lane's probe into the first free level at or after the lane's
+  // pointer, and move the pointer past that level
   for (genvar l = 0; l < 12; l++) begin : g_lane
-    logic level;
+    logic [LEVELS-1:0] open;
+    logic [LEVELS-1:0] level;
+    logic [1:0]        pointer;
 
-    assign lane_free[l] = ~valid[2*l] | ~valid[2*l + 1];
-    assign level = (~valid[2*l] & ~valid[2*l + 1]) ? pointer[l] : ~valid[2*l + 1];
-    assign insert[2*l] = insert_request[l] & ~level;
-    assign insert[2*l + 1] = insert_request[l] & level;
+    assign open = ~valid[LEVELS*l +: LEVELS];
+    assign lane_free[l] = |open;
+
+    always_comb begin
+      level = '0;
+      for (int k = LEVELS - 1; k >= 0; k--) begin
+        if (open[(int'(pointer) + k) % LEVELS]) begin
+          level = LEVELS'(1) << ((int'(pointer) + k) % LEVELS);
+        end
+      end
+    end
+
+    assign insert[LEVELS*l +: LEVELS] = level & {LEVELS{insert_request[l]}};
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        pointer[l] <= 1'b0;
+        pointer <= '0;
       end else if (insert_request[l]) begin
-        pointer[l] <= ~level;
+        pointer <= level[LEVELS-1] ? 2'd0 : (level[1] ? 2'd2 : 2'd1);
       end
     end
   end
@@ -73,16 +86,22 @@ module pcl_sched_pool (
     );
 
     logic [55:0] stored;
+    logic [3:0]  class_stored;
 
+    // Keep the write-port class one-hot as well, so that the class flags,
+    // which start the admission path, need no decode
     always_ff @(posedge entry_clk) begin
       if (rst) begin
         stored <= '0;
+        class_stored <= '0;
       end else begin
-        stored <= insert_entry[e/2];
+        stored <= insert_entry[e/LEVELS];
+        class_stored <= 4'(1) << insert_entry[e/LEVELS][5:4];
       end
     end
 
     assign entry[e] = stored;
+    assign entry_class[e] = class_stored;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -157,45 +176,69 @@ module pcl_sched_pool (
     assign bank_winner[e] = valid[e] & ~|beaten;
   end
 
-  // Keep the older bank winner of each lane
+  // Keep the oldest bank winner of each lane
   for (genvar e = 0; e < ENTRIES; e++) begin : g_lane_pick
-    localparam int SIBLING = e ^ 1;
-    assign lane_winner[e] = bank_winner[e] & ~(bank_winner[SIBLING] & older[SIBLING][e]);
+    localparam int BASE = e - e % LEVELS;
+
+    logic [LEVELS-1:0] beaten;
+
+    for (genvar h = 0; h < LEVELS; h++) begin : g_level
+      if (BASE + h == e) begin : g_self
+        assign beaten[h] = 1'b0;
+      end else begin : g_sibling
+        assign beaten[h] = bank_winner[BASE + h] & older[BASE + h][e];
+      end
+    end
+
+    assign lane_winner[e] = bank_winner[e] & ~|beaten;
   end
 
   // Give each lane winner its first-choice port, else the other port of its
   // pair when no winner asked for that one first. Lane r of every group
-  // reaches ports r and r + 4, and port-pair lanes prefer the opposite one.
-  // The port selects stay one-hot from the arbiter to the data select.
+  // reaches ports r and r + 4. Level h asks first in row h mod 2, and
+  // port-pair lanes prefer the opposite row. The lane winners stay one-hot
+  // from the lane pick to the data select, which runs beside the arbiter.
   logic [2:0]  grant [8];
   logic [55:0] lane_entry [12];
   logic [11:0] lane_blocked;
 
   for (genvar r = 0; r < 4; r++) begin : g_pair
-    logic [2:0] request;
-    logic [2:0] level;
-    logic [2:0] prefer;
-    logic       a_before_b;
-    logic [2:0] first;
-    logic [2:0] second;
-    logic [1:0] has_first;
-    logic [2:0] want_second;
+    logic [LEVELS-1:0] winner [3];
+    logic [2:0]        request;
+    logic [2:0]        odd;
+    logic [2:0]        prefer;
+    logic              a_before_b;
+    logic [2:0]        first;
+    logic [2:0]        second;
+    logic [1:0]        has_first;
+    logic [2:0]        want_second;
 
     for (genvar g = 0; g < 3; g++) begin : g_group
-      assign request[g] = lane_winner[8*g + 2*r] | lane_winner[8*g + 2*r + 1];
-      assign level[g] = lane_winner[8*g + 2*r + 1];
-      assign prefer[g] = (g == 1) ? ~level[g] : level[g];
-      assign lane_entry[4*g + r] = level[g] ? entry[8*g + 2*r + 1] : entry[8*g + 2*r];
-      assign lane_blocked[4*g + r] = level[g] ? blocked[8*g + 2*r + 1] : blocked[8*g + 2*r];
+      localparam int BASE = LEVELS * (4*g + r);
+
+      assign winner[g] = lane_winner[BASE +: LEVELS];
+      assign request[g] = |winner[g];
+      assign odd[g] = winner[g][1];
+      assign prefer[g] = (g == 1) ? ~odd[g] : odd[g];
+      assign lane_blocked[4*g + r] = |(winner[g] & blocked[BASE +: LEVELS]);
+
+      always_comb begin
+        lane_entry[4*g + r] = '0;
+        for (int h = 0; h < LEVELS; h++) begin
+          lane_entry[4*g + r] = lane_entry[4*g + r] | (entry[BASE + h] & {56{winner[g][h]}});
+        end
+      end
     end
 
+    // Compare the ages of the address and port-pair lane winners
     always_comb begin
-      case ({level[1], level[0]})
-        2'b00: a_before_b = older[2*r][8 + 2*r];
-        2'b01: a_before_b = older[2*r + 1][8 + 2*r];
-        2'b10: a_before_b = older[2*r][8 + 2*r + 1];
-        default: a_before_b = older[2*r + 1][8 + 2*r + 1];
-      endcase
+      a_before_b = 1'b0;
+      for (int i = 0; i < LEVELS; i++) begin
+        for (int j = 0; j < LEVELS; j++) begin
+          a_before_b = a_before_b
+                     | (winner[0][i] & winner[1][j] & older[LEVELS*r + i][LEVELS*(4 + r) + j]);
+        end
+      end
     end
 
     // Resolve both ports of the pair for one round of requests
@@ -233,8 +276,9 @@ module pcl_sched_pool (
     end
 
     for (genvar g = 0; g < 3; g++) begin : g_take
-      assign taken[8*g + 2*r] = (first[g] | second[g]) & ~level[g] & ~blocked[8*g + 2*r];
-      assign taken[8*g + 2*r + 1] = (first[g] | second[g]) & level[g] & ~blocked[8*g + 2*r + 1];
+      localparam int BASE = LEVELS * (4*g + r);
+
+      assign taken[BASE +: LEVELS] = winner[g] & ~blocked[BASE +: LEVELS] & {LEVELS{first[g] | second[g]}};
     end
   end
 
@@ -320,11 +364,10 @@ module pcl_sched_pool (
     class_busy1 = '0;
     class_busy2 = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (valid[e] && !stage2(e)) begin
-        class_busy1[slot[e][1:0]] = 1'b1;
-      end
-      if (valid[e] && stage2(e)) begin
-        class_busy2[slot[e][1:0]] = 1'b1;
+      if (stage2(e)) begin
+        class_busy2 = class_busy2 | (entry_class[e] & {4{valid[e]}});
+      end else begin
+        class_busy1 = class_busy1 | (entry_class[e] & {4{valid[e]}});
       end
     end
   end
@@ -347,6 +390,14 @@ module pcl_sched_pool (
       end
       assert ((taken & ~valid) == '0)
         else $error("probe taken from an empty entry");
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (!valid[e] || entry_class[e] == 4'(1) << slot[e][1:0])
+          else $error("class of entry %0d does not match its slot %0d", e, slot[e]);
+      end
+      for (int l = 0; l < 12; l++) begin
+        assert ((taken[LEVELS*l +: LEVELS] & (taken[LEVELS*l +: LEVELS] - LEVELS'(1))) == '0)
+          else $error("lane %0d issues more than one level", l);
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 // Recent key table
 module pcl_sched_recent #(
-  parameter int SLOTS = 12
+  parameter int SLOTS = 16
 ) (
   input  logic             clk,
   input  logic             rst,

@@ -1,6 +1,6 @@
 // Key slots and return combining
 module pcl_sched_slots #(
-  parameter int SLOTS = 12
+  parameter int SLOTS = 16
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -351,25 +351,9 @@ module pcl_sched_slots #(
     logic [2:0]   old_kept;
     logic         old_over;
 
-    always_comb begin
-      case (read_upper)
-        2'd0: begin
-          read_top = top[c];
-          read_kept = kept[c];
-          read_over = over[c];
-        end
-        2'd1: begin
-          read_top = top[c + 4];
-          read_kept = kept[c + 4];
-          read_over = over[c + 4];
-        end
-        default: begin
-          read_top = top[c + 8];
-          read_kept = kept[c + 8];
-          read_over = over[c + 8];
-        end
-      endcase
-    end
+    assign read_top = top[{read_upper, 2'(c)}];
+    assign read_kept = kept[{read_upper, 2'(c)}];
+    assign read_over = over[{read_upper, 2'(c)}];
 
     // Compare the arriving entries with the pairs that the next merge reads
     // A forwarded merge is built from this merge's old and held entries, so
@@ -490,22 +474,8 @@ module pcl_sched_slots #(
       end
     end
 
-    always_comb begin
-      case (read_upper)
-        2'd0: begin
-          read_hit = best_hit[c];
-          read_best = {best_rule[c], best_priority[c]};
-        end
-        2'd1: begin
-          read_hit = best_hit[c + 4];
-          read_best = {best_rule[c + 4], best_priority[c + 4]};
-        end
-        default: begin
-          read_hit = best_hit[c + 8];
-          read_best = {best_rule[c + 8], best_priority[c + 8]};
-        end
-      endcase
-    end
+    assign read_hit = best_hit[{read_upper, 2'(c)}];
+    assign read_best = {best_rule[{read_upper, 2'(c)}], best_priority[{read_upper, 2'(c)}]};
 
     assign forward = best_write[c] & same_slot;
 
@@ -755,7 +725,7 @@ module pcl_sched_slots #(
       end
       for (int l = 0; l < 12; l++) begin
         if (held_valid[l]) begin
-          assert (held_slot[l] < 4'(SLOTS) && busy[held_slot[l]])
+          assert (int'(held_slot[l]) < SLOTS && busy[held_slot[l]])
             else $error("return for idle key slot %0d dropped", held_slot[l]);
           if (l < 8) begin
             assert (!loaded[held_slot[l]] && open1[held_slot[l]] != '0)
