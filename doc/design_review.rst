@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and read only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
-plan against the requirements gave the cases S1 to S5. The table keeps each
+plan against the requirements gave the cases S1 to S5, and the review of the
+larger scheduler gave T1 to T6 (see `Larger scheduler`_). The table keeps each
 failing case, its severity, the fix, and the test or run that covers it. Run
 names are those of the testbench (``design.json``), and flow runs are
 recorded in ``runs/``.
@@ -193,3 +194,82 @@ recorded in ``runs/``.
        class.
      - Cycle model, 36/3 mix. Run ``mix``, whose heavy keys are followed by
        light keys on one bank, and run ``random``.
+
+Larger scheduler
+----------------
+
+The scheduler was later enlarged to 16 key slots, a pool of 36 candidates
+and a label queue of 12, so that distinct 12-probe keys and web traffic with
+random labels reach one key every two cycles. The change was reviewed in the
+same way, by reviewers who read only the requirements, the plan, the
+scheduler document and the cycle model. Rates are in keys a cycle at the key
+port over 12 table draws of 3,000 keys, and the cases marked ``--cases`` are
+printed by ``python3 model/sched_cycle.py --cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Keys of exactly 12 probes that put more than four probes into one
+       group of four lanes miss the rate, because each lane issues at most
+       one probe a cycle. A key with 3x3 address labels (9 + 1 + 2 probes)
+       runs at 0.333, 4x2 address labels at 0.403, six final probes at
+       0.459 and 3x2 address labels at 0.463.
+     - serious
+     - None within the cell count. Wider stages were the third attempt on
+       the 36/3 mix and cost about 39,000 cells. The open rate item covers
+       every key with more than four probes in a lane group, and the
+       12-probe rate is stated for keys of 2x2 labels in each pair of
+       fields.
+     - ``--cases``, the 12-probe shapes. Run ``mix``. Listed in
+       ``signoff/pending`` (``mix_rate``).
+   * - T2
+     - The plan kept the block within the 100,000-cell ceiling at about
+       92,000 cells. The block already synthesized to 106,479 cells, and the
+       new sizes add about 17,600 by the scheduler document's rules.
+     - serious
+     - The plan gives the synthesized count of the new sizes against the
+       ceiling. Nothing is cut, and the count stays an open item.
+     - Run R6's synthesis (``runs/``). Listed in ``signoff/pending``
+       (``cell_count``).
+   * - T3
+     - The pick at 36 entries was adopted without a timing figure, and the
+       bank pick and the port select each gain a level.
+     - serious
+     - The pool was synthesized before the layout. The unit estimate of the
+       pick into the port issue registers grows from 693 to 711 ps, and the
+       placed block meets setup at SS (run R6).
+     - Runs P12 and R6 (``runs/``), and sign-off timing.
+   * - T4
+     - Flows that repeat just beyond the four recent keys issue the same
+       probes in turn, so one bank can take more than its share. In the
+       worst of 12 draws, six flows in turn run at 0.457, 32 flows at 0.486
+       and five or eight flows at 0.494.
+     - moderate
+     - None in the scheduler. Eight recent keys would fix cycles of up to
+       eight flows for about 3,500 cells. The rate is stated for probes
+       that spread evenly over the banks, and the integration notes say so.
+     - ``--cases``, the flows in turn.
+   * - T5
+     - With ``res_ready`` held low in bursts the 24 contexts fill. Low for 16
+       of every 64 cycles gives 0.491, and 24 of every 96 gives 0.454.
+     - moderate
+     - The integration notes state the longest ``res_ready`` burst that keeps
+       the rate (6 cycles).
+     - ``--cases``, the ``res_ready`` bursts.
+   * - T6
+     - Table writes cost rate. With one bank blocked for 6 cycles in every
+       45 (bank writes back to back over APB), distinct 12-probe keys
+       average 0.4933 keys a cycle.
+     - minor
+     - The rate is stated without table writes, and the integration notes
+       give the loss. The cycle model does not carry ``bank_block``, and the
+       figure comes from a copy of it with the block added.
+     - No run of the project. Run ``update`` checks results across writes,
+       not the rate.

@@ -361,9 +361,26 @@ wire inside the block (``res_data[0]`` reaches 208 ps of slew at SS with
 Known limits
 ------------
 
-- The 36/3-probe mix, keys that average 12 probes but arrive as 36-probe and
-  3-probe keys, runs at 438.6 Mpps against 562 Mpps. Keys of 12 probes or
-  fewer run at the full rate.
+- The block takes one key every two cycles (562 Mpps) when each key's
+  probes fit the four lanes of each scheduler stage, that is at most four
+  address pairs and at most four final probes a key (2x2 labels in each pair
+  of fields, for example), and when the probes of successive keys spread over
+  the banks. The testbench holds this over random table draws of distinct
+  12-probe keys and of web traffic (run ``workload``). Keys that put more
+  than four probes into one stage run slower even at 12 probes. In the cycle
+  model 3x2 address labels give 0.463 keys a cycle and 3x3 address labels
+  0.333, and the 36/3-probe mix runs at 462.9 Mpps on the bench.
+- A few flows that repeat in turn, just beyond the four keys that the
+  scheduler compares, issue the same probes again and can load one bank more
+  than the others. In the worst of 12 draws six flows in turn run at 0.457
+  keys a cycle in the cycle model.
+- To keep the full rate, hold ``res_ready`` low for at most 6 cycles at a
+  time, with at least 18 high cycles between. Longer gaps fill the 24
+  contexts, and 16 low cycles in every 64 give 0.491 keys a cycle in the
+  cycle model.
+- Each bank write blocks its bank for a few cycles. Bank writes back to back
+  over APB cost about 1.3% of the rate with distinct 12-probe keys (estimate
+  from a copy of the cycle model with the block added).
 - The SRAMs have typical Liberty views only, derated 10% at both corners.
   Every timing and power figure that depends on a macro is an estimate.
 - The banks' and tables' power beyond Liberty (2.5 and 1.5 mW) is an

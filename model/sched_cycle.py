@@ -825,6 +825,75 @@ def print_draws(draws):
                   f"{max(row[1] for row in rows):>9}{max(row[2] for row in rows):>10}", flush=True)
 
 
+# Cases of the scheduler's design review: key shapes of exactly 12 probes,
+# flows that repeat just beyond the four recent keys, and res_ready held low
+# in bursts, each over table draws at the design point
+
+def shape_workload(addr_counts, port_counts, addr_hits, port_hits):
+    def workload(rng, index):
+        return make_key(rng, addr_counts, port_counts, addr_hits, port_hits)
+    return workload
+
+
+def flow_workload(period, draw):
+    keys = {}
+
+    def workload(rng, index):
+        flow = index % period
+        if flow not in keys:
+            keys[flow] = make_key(random.Random(1000 * draw + flow), (2, 2), (2, 2), 2, 2)
+        return keys[flow]
+    return workload
+
+
+CASES = [
+    ("12 probes: 2x2 address, 2x2 port, 2+2 hits", "shape", ((2, 2), (2, 2), 2, 2)),
+    ("12 probes: 3x2 address, 1x2 port, 2+2 hits", "shape", ((3, 2), (1, 2), 2, 2)),
+    ("12 probes: 2x2 address, 2x1 port, 3+2 hits", "shape", ((2, 2), (2, 1), 3, 2)),
+    ("12 probes: 4x2 address, 1x2 port, 1+2 hits", "shape", ((4, 2), (1, 2), 1, 2)),
+    ("12 probes: 3x3 address, 1x1 port, 2+1 hits", "shape", ((3, 3), (1, 1), 2, 1)),
+    ("5 flows in turn", "flows", 5),
+    ("6 flows in turn", "flows", 6),
+    ("8 flows in turn", "flows", 8),
+    ("32 flows in turn", "flows", 32),
+    ("res_ready low 6 of every 24 cycles", "ready", (6, 24)),
+    ("res_ready low 8 of every 32 cycles", "ready", (8, 32)),
+    ("res_ready low 16 of every 64 cycles", "ready", (16, 64)),
+    ("res_ready low 24 of every 96 cycles", "ready", (24, 96)),
+]
+
+
+def measure_case(job):
+    kind, value, draw = job
+    ready = None
+    if kind == "shape":
+        workload = shape_workload(*value)
+    elif kind == "flows":
+        workload = flow_workload(value, draw)
+    else:
+        low, period = value
+        workload = workload_uniform
+        ready = lambda t: t % period >= low
+    result = run(Config(), kind, DRAW_KEYS, quiet=True, seed=7919 * draw + 3,
+                 workload=workload, res_ready_pattern=ready)
+    return result["rate"], result["probes_per_key"], result["ctx_peak"]
+
+
+def print_cases(draws):
+    jobs = [(kind, value, draw) for _, kind, value in CASES for draw in range(draws)]
+    print(f"Review cases, {draws} draws a case, {DRAW_KEYS} keys a draw "
+          f"(keys/cycle; below: draws under {DRAW_TARGET})")
+    results = iter(run_jobs(measure_case, jobs))
+    width = max(len(label) for label, _, _ in CASES) + 2
+    print(f"{'case':<{width}}{'probes':>7}{'min':>8}{'mean':>8}{'max':>8}{'below':>7}{'ctx peak':>9}")
+    for label, _, _ in CASES:
+        rows = [next(results) for _ in range(draws)]
+        rates = [row[0] for row in rows]
+        print(f"{label:<{width}}{rows[0][1]:>7.2f}{min(rates):>8.4f}{sum(rates) / draws:>8.4f}"
+              f"{max(rates):>8.4f}{sum(rate < DRAW_TARGET for rate in rates):>7}"
+              f"{max(row[2] for row in rows):>9}", flush=True)
+
+
 VARIANTS = [
     ("design point", {}),
     ("out-of-order stage-2 loads", {"stage2_order": "ready"}),
@@ -930,9 +999,15 @@ def main():
                         help="print the mean time of each step of a key slot in the 36/3 mix")
     parser.add_argument("--stages", action="store_true",
                         help="print every workload for wider stages, more ports and slots")
+    parser.add_argument("--cases", action="store_true",
+                        help="print the design review's cases over the table draws")
     parser.add_argument("--processes", type=int, default=PROCESSES)
     args = parser.parse_args()
     PROCESSES = args.processes
+
+    if args.cases:
+        print_cases(args.draws)
+        return
 
     if args.phases:
         print_phases(args.keys, STAGE_POINTS if args.stages else VARIANTS[:5])
