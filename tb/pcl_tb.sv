@@ -666,6 +666,82 @@ module pcl_tb;
                     u_keys.sent_total - sent_before, u_check.matched_alternative));
   endtask
 
+  // Read CONTEXTS and hold it to its rules
+  // The peak since the last write can never be below the count in use, and
+  // it never falls until the next write.
+  task automatic read_contexts(input string when, inout int peak, output logic [31:0] data);
+    read_register(CONTEXTS, data);
+    if (data[31:13] != 0 || data[7:5] != 0)
+      fail($sformatf("CONTEXTS reads 0x%08h %s: unlisted bits set", data, when));
+    if (data[12:8] < data[4:0])
+      fail($sformatf("CONTEXTS reads 0x%08h %s: peak %0d below the %0d contexts in use", data, when, data[12:8],
+                     data[4:0]));
+    if (int'(data[12:8]) < peak)
+      fail($sformatf("CONTEXTS reads 0x%08h %s: peak fell from %0d to %0d with no write", data, when, peak,
+                     data[12:8]));
+    peak = int'(data[12:8]);
+  endtask
+
+  // Read CONTEXTS back to back while the contexts fill from idle
+  task automatic contexts_while_filling(input int rounds);
+    logic [31:0] data;
+    int peak;
+    int held;
+    int held_peak;
+    int in_use [0:1];
+    int filling;
+    int wrong;
+    filling = 0;
+    wrong = errors;
+    for (int round = 0; round < rounds; round++) begin
+      u_check.set_ready(0);
+      u_apb.write(CONTEXTS, $urandom());
+      peak = 0;
+      read_contexts($sformatf("after a write in round %0d, block idle", round), peak, data);
+      if (data[12:0] != 0)
+        fail($sformatf("CONTEXTS reads 0x%08h after a write with the block idle, expected 0", data));
+
+      // Start reads at random core cycles and pclk gaps, so that they meet every phase of the fill
+      u_keys.start_loop(0);
+      wait_cycles($urandom_range(40));
+      for (int i = 0; i < 2; i++) begin
+        repeat ($urandom_range(2)) @(posedge pclk);
+        read_contexts($sformatf("while filling, read %0d of round %0d", i, round), peak, data);
+        in_use[i] = int'(data[4:0]);
+      end
+
+      // Check the count held with the result link stalled
+      wait_cycles(60);
+      read_contexts($sformatf("with the contexts held in round %0d", round), peak, data);
+      held = int'(data[4:0]);
+      for (int i = 0; i < 2; i++)
+        if (in_use[i] < held)
+          filling++;
+      if (held == 0 || data[12:8] != data[4:0])
+        fail($sformatf("CONTEXTS reads 0x%08h with the contexts held in round %0d", data, round));
+      if (round % 4 == 0) begin
+        u_apb.write(CONTEXTS, $urandom());
+        peak = 0;
+        read_contexts($sformatf("after a write with %0d contexts held", held), peak, data);
+        if (data[4:0] != 5'(held) || data[12:8] != 5'(held))
+          fail($sformatf("CONTEXTS reads 0x%08h after a write with %0d contexts held, expected 0x%04h", data, held,
+                         {3'b0, 5'(held), 3'b0, 5'(held)}));
+      end
+      held_peak = peak;
+
+      // Drain, and the peak must stay
+      u_keys.stop();
+      u_check.set_ready(100);
+      drain();
+      read_contexts($sformatf("after the drain in round %0d", round), peak, data);
+      if (data[4:0] != 0 || int'(data[12:8]) != held_peak)
+        fail($sformatf("CONTEXTS reads 0x%08h after the drain, expected 0 in use and a peak of %0d", data,
+                       held_peak));
+    end
+    phase($sformatf("%0d rounds, %0d reads while the contexts filled, %0d failed checks", rounds, filling,
+                    errors - wrong));
+  endtask
+
   // Registers and errors
   task automatic test_registers();
     logic [31:0] data;
@@ -778,6 +854,9 @@ module pcl_tb;
     u_check.set_ready(100);
     drain();
     check_register("CONTEXTS current", CONTEXTS, 32'h0, 32'h1F);
+
+    phase("CONTEXTS read while the contexts fill, res_ready low");
+    contexts_while_filling(32);
 
     phase("table words, byte strobes and unmapped addresses");
     load_tables(1);
