@@ -199,7 +199,7 @@ module pcl_tb;
   real watchdog_ns;
 
   initial begin
-    watchdog_ns = 200000.0;
+    watchdog_ns = 400000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     $display("BENCH FAIL [%0t] watchdog: run did not finish in %.0f ns", $realtime, watchdog_ns);
@@ -412,17 +412,318 @@ module pcl_tb;
     u_keys.set_mode(MODE_EXPECTED);
   endtask
 
+  // Stamp the core cycle of every key transfer
+  longint key_cycle [0:8191];
+  int keys_taken;
+
+  initial
+    keys_taken = 0;
+
+  always @(posedge clk_sample)
+    if (key_valid === 1'b1 && key_ready === 1'b1) begin
+      key_cycle[keys_taken % 8192] = longint'(core_edges);
+      keys_taken++;
+    end
+
+  // Random-label workloads
+  // Templates use the top bytes and intervals from 0x80 up in every engine,
+  // and the shared port labels of web traffic use 0xC0, apart from the
+  // tables of the vector files.
+  localparam int TEMPLATE_BASE = 'h80;
+  localparam int WEB_BASE = 'hC0;
+  localparam int DRAW_VECTOR = 2048;
+  localparam real GOAL_KEYS_PER_CYCLE = 0.4996;
+
+  pcl_tb_bank_image u_image ();
+
+  int templates;
+  logic [11:0] template_labels [0:63][0:7];
+  logic [11:0] web_labels [0:3];
+  logic [11:0] web_pairs [0:1];
+  logic [11:0] protocol_label;
+  bit label_taken [0:4095];
+  logic [63:0] pending [$];
+
+  function automatic logic [17:0] engine_address(int engine, int offset, int entry);
+    return 18'h20000 + 18'(8192 * engine + offset + 8 * entry);
+  endfunction
+
+  task automatic table_write(input logic [17:0] address, input logic [31:0] data);
+    u_apb.write(address, data);
+    u_image.note(address, data);
+  endtask
+
+  // Draw a label that this draw has not used
+  function automatic logic [11:0] fresh_label();
+    int value;
+    do
+      value = $urandom_range(4095, 1);
+    while (label_taken[value]);
+    label_taken[value] = 1;
+    return 12'(value);
+  endfunction
+
+  // Draw two different pairs of the four
+  function automatic void pick_two(output int first, output int second);
+    first = $urandom_range(3);
+    second = (first + 1 + $urandom_range(2)) % 4;
+  endfunction
+
+  function automatic bit misses(logic [1:0] kind, logic [35:0] key);
+    logic [13:0] result;
+    logic [11:0] rank;
+    return !u_image.lookup(kind, key, result, rank);
+  endfunction
+
+  function automatic void add_entry(logic [1:0] kind, logic [35:0] key, logic [13:0] result);
+    pending.push_back({kind, key, result, 12'($urandom())});
+  endfunction
+
+  // Check that every pending entry finds a slot that no entry of this draw holds
+  function automatic bit pending_fit(int draw);
+    int row;
+    int need;
+    int free;
+    foreach (pending[i]) begin
+      row = u_image.row_of(pending[i][63:62], pending[i][61:26]);
+      need = 0;
+      foreach (pending[j])
+        if (u_image.row_of(pending[j][63:62], pending[j][61:26]) == row)
+          need++;
+      free = 0;
+      for (int slot = 0; slot < 2; slot++)
+        if (u_image.owner[2 * row + slot] < draw)
+          free++;
+      if (need > free)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Write the pending entries, key word last
+  task automatic write_pending(int draw);
+    int row;
+    int slot;
+    logic [17:0] address;
+    foreach (pending[i]) begin
+      row = u_image.row_of(pending[i][63:62], pending[i][61:26]);
+      slot = u_image.take_slot(row, draw);
+      address = u_image.entry_address(row, slot);
+      table_write(address, pending[i][31:0]);
+      table_write(address + 18'd4, pending[i][63:32]);
+    end
+    pending.delete();
+  endtask
+
+  // Write the index entries and label counts once, and one protocol entry that matches every protocol
+  task automatic label_tables();
+    realtime begin_time;
+    int writes;
+    begin_time = $realtime;
+    writes = u_apb.transfers;
+    u_image.clear();
+    for (int i = u_apb.segment_first[0]; u_apb.ops[i][63:60] != 4'd0; i++)
+      if (u_apb.ops[i][63:60] == 4'd1)
+        u_image.note(u_apb.ops[i][49:32], u_apb.ops[i][31:0], u_apb.ops[i][59:56]);
+    table_write(18'h00100, 32'h8000_0000);
+    for (int engine = 0; engine < 4; engine++)
+      for (int t = 0; t < templates; t++) begin
+        table_write(engine_address(engine, 0, TEMPLATE_BASE + t), 32'(TEMPLATE_BASE + t) << 8);
+        table_write(engine_address(engine, 'h1004, TEMPLATE_BASE + t), 32'h0002_0000);
+      end
+    for (int engine = 2; engine < 4; engine++) begin
+      table_write(engine_address(engine, 0, WEB_BASE), 32'(WEB_BASE) << 8);
+      table_write(engine_address(engine, 'h1004, WEB_BASE), 32'h0002_0000);
+    end
+    phase($sformatf("index entries of %0d templates: %0d writes in %.0f ns", templates, u_apb.transfers - writes,
+                    $realtime - begin_time));
+  endtask
+
+  // Draw the port labels and port pairs that every web key shares
+  task automatic place_web_ports(int draw);
+    int first;
+    int second;
+    bit clear;
+    do begin
+      for (int i = 0; i < 4; i++)
+        web_labels[i] = fresh_label();
+      for (int k = 0; k < 2; k++)
+        web_pairs[k] = fresh_label();
+      clear = 1;
+      for (int i = 0; i < 4; i++)
+        clear &= misses(2'b10, {web_labels[i / 2], web_labels[2 + i % 2], 12'h000});
+      pick_two(first, second);
+      add_entry(2'b10, {web_labels[first / 2], web_labels[2 + first % 2], 12'h000}, {2'b00, web_pairs[0]});
+      add_entry(2'b10, {web_labels[second / 2], web_labels[2 + second % 2], 12'h000}, {2'b00, web_pairs[1]});
+      if (!clear || !pending_fit(draw)) begin
+        pending.delete();
+        clear = 0;
+      end
+    end while (!clear);
+    write_pending(draw);
+    for (int engine = 2; engine < 4; engine++)
+      table_write(engine_address(engine, 'h1000, WEB_BASE), {8'h00, web_labels[2 * engine - 3],
+                  web_labels[2 * engine - 4]});
+  endtask
+
+  // Draw one template's labels and entries
+  // Every probe of the template must miss before its entries are placed, so
+  // that no entry of an earlier draw can answer it.
+  task automatic place_template(int t, bit web, int draw);
+    logic [11:0] labels [0:7];
+    logic [11:0] address_pairs [0:1];
+    logic [11:0] port_pairs [0:1];
+    int first;
+    int second;
+    bit clear;
+    do begin
+      for (int i = 0; i < 8; i++)
+        labels[i] = web && i >= 4 ? web_labels[i - 4] : fresh_label();
+      for (int k = 0; k < 2; k++) begin
+        address_pairs[k] = fresh_label();
+        port_pairs[k] = web ? web_pairs[k] : fresh_label();
+      end
+      clear = 1;
+      for (int i = 0; i < 4; i++) begin
+        clear &= misses(2'b01, {labels[i / 2], labels[2 + i % 2], 12'h000});
+        clear &= web || misses(2'b10, {labels[4 + i / 2], labels[6 + i % 2], 12'h000});
+        clear &= misses(2'b11, {address_pairs[i / 2], port_pairs[i % 2], protocol_label});
+      end
+
+      // Hit two address pairs, two port pairs and about half of the final keys
+      pick_two(first, second);
+      add_entry(2'b01, {labels[first / 2], labels[2 + first % 2], 12'h000}, {2'b00, address_pairs[0]});
+      add_entry(2'b01, {labels[second / 2], labels[2 + second % 2], 12'h000}, {2'b00, address_pairs[1]});
+      if (!web) begin
+        pick_two(first, second);
+        add_entry(2'b10, {labels[4 + first / 2], labels[6 + first % 2], 12'h000}, {2'b00, port_pairs[0]});
+        add_entry(2'b10, {labels[4 + second / 2], labels[6 + second % 2], 12'h000}, {2'b00, port_pairs[1]});
+      end
+      for (int i = 0; i < 4; i++)
+        if ($urandom_range(1))
+          add_entry(2'b11, {address_pairs[i / 2], port_pairs[i % 2], protocol_label}, 14'($urandom_range(16383, 1)));
+      if (!clear || !pending_fit(draw)) begin
+        pending.delete();
+        clear = 0;
+      end
+    end while (!clear);
+    write_pending(draw);
+    for (int engine = 0; engine < (web ? 2 : 4); engine++)
+      table_write(engine_address(engine, 'h1000, TEMPLATE_BASE + t), {8'h00, labels[2 * engine + 1],
+                  labels[2 * engine]});
+    template_labels[t] = labels;
+  endtask
+
+  // Write the keys of a draw, with no template repeated within 8 keys
+  task automatic draw_keys(input bit web, input int count, output int hitting);
+    logic [15:0] outcome [0:63];
+    int probes [0:63];
+    int recent [$];
+    int t;
+    bit repeated;
+    logic [7:0] port_top;
+    logic [103:0] tuple;
+    logic [159:0] vector;
+    hitting = 0;
+    for (int i = 0; i < templates; i++) begin
+      u_image.classify(template_labels[i], protocol_label, outcome[i], probes[i]);
+      if (probes[i] != 12)
+        fail($sformatf("template %0d issues %0d probes in the bench's own image, not 12", i, probes[i]));
+      if (outcome[i][1])
+        hitting++;
+    end
+    for (int k = 0; k < count; k++) begin
+      do begin
+        t = $urandom_range(templates - 1);
+        repeated = 0;
+        foreach (recent[i])
+          if (recent[i] == t)
+            repeated = 1;
+      end while (repeated);
+      recent.push_back(t);
+      if (recent.size() > 8)
+        void'(recent.pop_front());
+      port_top = web ? 8'(WEB_BASE) : 8'(TEMPLATE_BASE + t);
+      tuple = {8'(TEMPLATE_BASE + t), 24'($urandom()), 8'(TEMPLATE_BASE + t), 24'($urandom()), port_top,
+               8'($urandom()), port_top, 8'($urandom()), 8'($urandom())};
+      vector = {tuple, outcome[t], outcome[t], 8'(probes[t]), 8'hFF, 8'h00};
+      u_keys.vectors[DRAW_VECTOR + k] = vector;
+      u_check.vectors[DRAW_VECTOR + k] = vector;
+    end
+  endtask
+
+  // Draw tables and keys from one seed, run the keys at full rate and measure the key rate
+  task automatic label_draw(input bit web, input int draw, input int seed, input int count, inout real lowest);
+    string name;
+    realtime begin_time;
+    int writes;
+    int hitting;
+    int first;
+    int low;
+    int high;
+    real keys_per_cycle;
+    logic [31:0] probes;
+    logic [31:0] follows;
+    name = web ? "web traffic" : "distinct 12-probe keys";
+    void'($urandom(seed));
+    begin_time = $realtime;
+    writes = u_apb.transfers;
+    foreach (label_taken[i])
+      label_taken[i] = 0;
+    protocol_label = fresh_label();
+    table_write(18'h00104, 32'(protocol_label));
+    if (web)
+      place_web_ports(draw);
+    for (int t = 0; t < templates; t++)
+      place_template(t, web, draw);
+    draw_keys(web, count, hitting);
+    phase($sformatf("%s, draw %0d (seed %0d): %0d table writes in %.0f ns, %0d of %0d templates hit", name, draw,
+                    seed, u_apb.transfers - writes, $realtime - begin_time, hitting, templates));
+
+    // Run the keys with key_valid high every cycle and res_ready high
+    u_apb.write(PROBES, 0);
+    u_apb.write(FOLLOWS, 0);
+    u_check.set_ready(100);
+    first = keys_taken;
+    for (int k = 0; k < count; k++)
+      u_keys.queue_key(DRAW_VECTOR + k);
+    drain();
+    low = first + count / 10;
+    high = first + count - count / 10;
+    keys_per_cycle = real'(high - low) / real'(key_cycle[high % 8192] - key_cycle[low % 8192]);
+    read_register(PROBES, probes);
+    read_register(FOLLOWS, follows);
+    phase($sformatf("%s, draw %0d: %.4f keys a cycle (%.1f Mpps) over keys %0d to %0d, %.2f probes a key", name,
+                    draw, keys_per_cycle, keys_per_cycle * 1125.0, count / 10, count - count / 10,
+                    real'(probes) / real'(count)));
+    if (keys_per_cycle * 1125.0 < lowest)
+      lowest = keys_per_cycle * 1125.0;
+    if (keys_per_cycle < GOAL_KEYS_PER_CYCLE)
+      fail($sformatf("%s, draw %0d (seed %0d): %.4f keys a cycle (%.1f Mpps), below %.4f (562 Mpps)", name, draw,
+                     seed, keys_per_cycle, keys_per_cycle * 1125.0, GOAL_KEYS_PER_CYCLE));
+    if (follows != 0)
+      fail($sformatf("%s, draw %0d: FOLLOWS %0d with no key repeated within 8 keys", name, draw, follows));
+    if (!web && probes != 32'(12 * count))
+      fail($sformatf("%s, draw %0d: PROBES %0d for %0d keys, expected 12 a key", name, draw, probes, count));
+    if (web && (probes < 32'(8 * count) || probes > 32'(12 * count)))
+      fail($sformatf("%s, draw %0d: PROBES %0d for %0d keys, expected 8 to 12 a key", name, draw, probes, count));
+  endtask
+
   // Sustained rate
   task automatic test_workload();
     longint first;
     longint count;
     real mpps;
+    real lowest;
+    int draws;
+    int keys;
+    int seed;
     logic [31:0] data;
     load("workload");
     phase("loading tables");
     load_tables(0);
     u_apb.write(CONTEXTS, 0);
-    phase("distinct 12-probe keys, res_ready high");
+    phase("distinct 12-probe keys with sequential labels, res_ready high");
     u_check.set_ready(100);
     first = u_check.received;
     $display("FIGURE traffic_start_ns %.1f", $realtime);
@@ -431,10 +732,29 @@ module pcl_tb;
     $display("FIGURE traffic_end_ns %.1f", $realtime);
     count = u_check.received - first;
     mpps = rate(first + 200, first + count - 200);
-    phase($sformatf("%0d results, window of %0d results from %.1f ns", count, count - 400, $realtime));
-    $display("FIGURE sustained_mpps %.1f", mpps);
+    phase($sformatf("sequential labels: %.4f keys a cycle (%.1f Mpps) over results 200 to %0d", mpps / 1125.0, mpps,
+                    count - 200));
+    if (mpps / 1125.0 < GOAL_KEYS_PER_CYCLE)
+      fail($sformatf("sequential labels: %.1f Mpps, below 562", mpps));
     read_register(CONTEXTS, data);
     phase($sformatf("peak contexts %0d", data[12:8]));
+    lowest = mpps;
+
+    // Random labels, each draw from its own seed
+    draws = 4;
+    keys = 2000;
+    templates = 32;
+    seed = 1;
+    void'($value$plusargs("draws=%d", draws));
+    void'($value$plusargs("draw_keys=%d", keys));
+    void'($value$plusargs("templates=%d", templates));
+    void'($value$plusargs("seed=%d", seed));
+    if (templates < 9 || templates > 64 || keys < 100 || keys > 6000)
+      fail($sformatf("%0d templates and %0d keys a draw, outside 9 to 64 and 100 to 6000", templates, keys));
+    label_tables();
+    for (int draw = 1; draw <= 2 * draws; draw++)
+      label_draw(draw > draws, draw, 100 * seed + draw, keys, lowest);
+    $display("FIGURE sustained_mpps %.1f", lowest);
   endtask
 
   // Round trip and header latency
