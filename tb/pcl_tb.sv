@@ -1590,6 +1590,10 @@ module pcl_tb;
         end else begin
           @(posedge pclk);
           #0.001;
+
+          // Step past a clk edge that falls on this instant, since the edge count could miss it
+          while (clk_sample)
+            #0.001;
           setup_edge = core_edges;
           repeat (cycle) @(posedge clk);
           fraction = 0.06 + 0.74 * ((cycle * 0.618) - $floor(cycle * 0.618));
