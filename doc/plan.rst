@@ -71,27 +71,30 @@ is ``PROBE_PORTS``, the number of probe ports, which may be 8 to 10.
 Size
 ----
 
-The first synthesis with eight probe ports counted about 104,000 cells with
-the hierarchy kept and about 92,000 flat, against the planned estimate of
-50,000. Eight is the smallest allowed number of ports and so the nearest to
-the estimate, and ``PROBE_PORTS`` stays at 8. The planned size is corrected
-to about 92,000 cells after synthesis, within the locked ceiling. More than
-half of it is the scheduler, whose twelve key slots hold about 3,000
-registers with their top-four merges. The count by unit is recorded in
-``runs/s1_first_synthesis.rst``.
+The block synthesizes to 120,127 cells with eight probe ports (run R6),
+against the planned estimate of 50,000 cells and the ceiling of 100,000 in
+the limits, so the count is an open item. Eight is the smallest allowed
+number of ports and so the nearest to the estimate, and ``PROBE_PORTS`` stays
+at 8. More than half of the block is the scheduler, and its 16 key slots
+with their top-four merges are the largest part. The first synthesis, with
+12 key slots, is recorded by unit in ``runs/s1_first_synthesis.rst``, and the
+counts by unit at the present sizes are in :doc:`scheduler`.
 
 The scheduler's sizes were set by its cycle model (``python3
 model/sched_cycle.py --keys 4000 --sweep``) before the RTL, and are given with
 its rates in :doc:`scheduler`: 24 contexts, 16 key slots, a label queue of 12,
 a pool of 36 candidates in 12 lanes of three, and four context write ports a
 stage. Measured at the key port, the model gives 0.500 keys a cycle
-(562 Mpps) for distinct random 12-probe keys, web traffic and repeated keys,
+(562 Mpps) for distinct random 12-probe keys with 2x2 labels in each pair of
+fields (4 + 4 + 4 probes), web traffic and repeated keys,
 and 0.406 (456 Mpps) for the 36/3 mix. The 12-probe keys and the web traffic
 keep 0.500 in each of 12 random table draws, while 12 key slots, a pool of 24
-or a label queue of 8 leaves at least one draw short. By estimate these sizes
-add about 17,600 cells, and they have not been synthesized yet. The 36/3 mix
-stays short of the 562 Mpps that the requirements ask for while keys average
-12 probes, and the testbench measures it at BENCH_MIX_MPPS Mpps. The mix
+or a label queue of 8 leaves at least one draw short. These sizes add 14,014
+cells by unit, against 17,600 estimated. The 36/3 mix stays short of the
+562 Mpps that the requirements ask for while keys average 12 probes, and the
+testbench measures it at 462.9 Mpps. So does every key that puts more than
+four probes into one stage, even at 12 probes (0.333 keys a cycle for 3x3
+address labels in the model). The mix
 loses its time in the four probe lanes of each stage, which a key with full
 label sets keeps busy for about five cycles at stage 1 and four at stage 2.
 Three design attempts have missed it, and none beyond the present design was
@@ -605,7 +608,9 @@ keys whose probes all go to that bank, with the fixed latency that
 
    * - Figure
      - Goal
-   * - ``sustained_mpps`` (workload run, 12-probe keys)
+   * - ``sustained_mpps`` (workload run, the lowest over its 12-probe keys
+       with sequential labels and its random-label draws of distinct keys
+       and of web traffic)
      - at least 562
    * - ``round_trip_max_cycles``
      - at most 6

@@ -74,8 +74,10 @@ empty, ``lab_*`` goes straight into the head register, so the capture still
 takes one cycle. A key in the head register is admitted when the stage-1
 generator will be empty after this cycle and a key slot is free. It then
 takes the lowest free slot whose write-port class holds no stage-1 probe in
-the pool (see `Write ports`_). The generator is loaded at the same edge. The
-slot is cleared and given the key's probe count one edge later, from a
+the pool (see `Write ports`_). The lowest vacant slot of each class is found
+from the slot registers alone, and each pool entry keeps its class one-hot,
+so the class check that starts at the pool only chooses among four
+candidates. The generator is loaded at the same edge. The slot is cleared and given the key's probe count one edge later, from a
 registered copy of the admission, so that the wide slot enables start at a
 flip-flop. Nothing reads a slot in the cycle after its admission, and that
 slot counts as taken in the slot choice.
@@ -568,7 +570,7 @@ this single run, and only the draws above show it.
 Cost
 ~~~~
 
-Nothing has been synthesized at the present sizes yet. Their cost is scaled
+Before the present sizes were built, their cost was estimated by scaling
 from the cells by unit of run S1 (``pcl_sched_slots`` 29,902,
 ``pcl_sched_pool`` 11,033, ``pcl_xbar_req`` 4,088 and ``pcl_xbar_ret``
 2,928), which had 12 key slots, a pool of 24 and a label queue of 8, and from
@@ -611,7 +613,7 @@ Most of the pool's share is the bank pick, which compares 35 entries instead
 of 23 and grows with the square of the entries (5,700 cells). The age matrix
 grows from 148 to 342 bits. The block synthesized to 105,321 cells in run P9,
 so with these sizes it comes to about 123,000 cells, against the ceiling of
-100,000 in the limits.
+100,000 in the limits. The synthesized counts are in `Size`_.
 
 Scheduling variants
 ~~~~~~~~~~~~~~~~~~~
@@ -1059,13 +1061,20 @@ lanes a stage.
 Open items
 ~~~~~~~~~~
 
-The 12-probe target is met in the model. Distinct 12-probe keys and web
+The 12-probe target is met in the model for keys with 2x2 labels in each
+pair of fields (4 + 4 + 4 probes). Distinct keys of that shape and web
 traffic run at 0.5000 keys a cycle in every table draw (see `Random table
-draws`_).
+draws`_), and the bench's ``workload`` run holds the same over its own
+draws. Keys that put more than four probes into the lanes of one stage miss
+the rate for the same reason as the 36/3 mix, even at 12 probes. ``python3
+model/sched_cycle.py --cases`` prints them: 3x2 address labels give 0.463
+keys a cycle, six final probes 0.459, 4x2 address labels 0.403 and 3x3
+address labels 0.333. The same option prints the rate of flows that repeat
+in turn beyond the four recent keys, and of ``res_ready`` held low in bursts.
 
 The 36/3 mix is not met. It reaches 0.406 keys a cycle (456 Mpps) in the
 model, and 0.422 (475 Mpps) with the full keys spaced as on the bench. On the
-bench the mix runs at BENCH_MIX_MPPS Mpps with the present sizes. Keys
+bench the mix runs at 462.9 Mpps with the present sizes. Keys
 offered every cycle give about the same rate, so the key queue is not the
 limit. Out-of-order stage-2 loads were the second design attempt for this
 case and were not taken into the RTL, since they gain 0.001 (see `Scheduling
@@ -1084,9 +1093,39 @@ about 82,500 more cells. The mix therefore stays open after three attempts.
 Size
 ----
 
-The counts in this section are of the RTL with 12 key slots, a pool of 24
-and a label queue of 8, and will be replaced by those of the synthesis at
-the present sizes. The new counts are NEW_SYNTH.
+The present sizes were synthesized with ``make synth-units`` (cells by unit
+on the mapped hierarchy) against the 12-slot RTL of commit ``f13c210``. They
+add 14,014 cells, against the 17,600 estimated in `Cost`_, and the flat
+synthesis of the flow gives 120,127 cells for the block (run R6)
+against 106,479 before (run R3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 12 slots, pool 24, queue 8
+     - 16 slots, pool 36, queue 12
+   * - ``pcl_sched_slots``
+     - 32,121
+     - 37,485
+   * - ``pcl_sched_pool``
+     - 10,435
+     - 15,129
+   * - ``pcl_sched_labels``
+     - 6,071
+     - 9,272
+   * - ``pcl_probe_sched``
+     - 71,887
+     - 85,789
+   * - Block
+     - 118,574
+     - 132,588
+   * - Flip-flops in the block
+     - 16,949
+     - 19,680
+
+The rest of this section gives the first synthesis of the 12-slot RTL, by
+which the block's size was first corrected.
 
 A first synthesis (Yosys with ``synth -flatten`` and ABC to the ASAP7 RVT
 slow-corner Liberty, each top module on its own) gives the counts below. The
@@ -1149,6 +1188,8 @@ The RTL carries these assertions. Each stops a simulation with an error.
      - Checks
    * - ``pcl_sched_pool``
      - No two valid ports address one bank. Only held probes leave the pool.
+       A lane issues at most one level a cycle. The one-hot class kept with
+       each entry matches its slot.
    * - ``pcl_sched_slots``
      - Every return matches a request on its port, finds its slot busy with
        probes of that stage open, and shares its write port with no other
@@ -1158,6 +1199,8 @@ The RTL carries these assertions. Each stops a simulation with an error.
        head's owners agree with the slot registers.
    * - ``pcl_probe_sched``
      - The one-hot head select matches the head slot while a slot waits.
+       Admission takes the lowest free slot of a free class. The context
+       peak never reads below the count in use.
    * - ``pcl_sched_labels``
      - The label queue neither overflows nor underflows.
    * - ``pcl_sched_ctx``
@@ -1172,11 +1215,41 @@ extra ports stay idle.
 Timing
 ------
 
-The path tables in this section are of the RTL with 12 key slots, a pool of
-24 and a label queue of 8, and will be replaced by those of the synthesis at
-the present sizes. The new figures are NEW_SYNTH. Note that the bank pick now
-compares 35 entries instead of 23 and the port select takes one of nine
-entries instead of six, so the pick is the first path to check.
+At the present sizes the bank pick compares 35 entries instead of 23 and
+each port selects one of nine entries instead of six. The unit estimate
+below (same method as the tables further down, run on commits ``f13c210``
+and ``11115b9``) shows the pick 18 ps longer. The admission path first grew
+by about 40 ps and was won back by finding the lowest vacant slot of each
+class from registers (see `Admission`_). The placed block meets setup at SS
+(run R6, +7.4 ps at placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 12 slots, pool 24 (ps)
+     - 16 slots, pool 36 (ps)
+   * - Pick into the port issue registers
+     - 693
+     - 711
+   * - Pick into the port tags
+     - 699
+     - 702
+   * - Pick into the pool's valid bits
+     - 675
+     - 700
+   * - Admission into the slot start
+     - 552
+     - 597
+   * - Admission into the slot fields
+     - 659
+     - 668
+   * - Admission into the order registers
+     - 670
+     - 686
+   * - Worst of the scheduler
+     - 729
+     - 711
 
 To estimate the scheduler on its own, synthesize ``pcl_probe_sched`` flat
 with the flow's ABC script to the ASAP7 LVT and RVT slow-corner libraries at
