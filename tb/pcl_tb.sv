@@ -515,16 +515,21 @@ module pcl_tb;
     pending.delete();
   endtask
 
+  // Start the bank image from the bank words of the vector file's first table segment
+  task automatic image_of_vectors();
+    u_image.clear();
+    for (int i = u_apb.segment_first[0]; u_apb.ops[i][63:60] != 4'd0; i++)
+      if (u_apb.ops[i][63:60] == 4'd1)
+        u_image.note(u_apb.ops[i][49:32], u_apb.ops[i][31:0], u_apb.ops[i][59:56]);
+  endtask
+
   // Write the index entries and label counts once, and one protocol entry that matches every protocol
   task automatic label_tables();
     realtime begin_time;
     int writes;
     begin_time = $realtime;
     writes = u_apb.transfers;
-    u_image.clear();
-    for (int i = u_apb.segment_first[0]; u_apb.ops[i][63:60] != 4'd0; i++)
-      if (u_apb.ops[i][63:60] == 4'd1)
-        u_image.note(u_apb.ops[i][49:32], u_apb.ops[i][31:0], u_apb.ops[i][59:56]);
+    image_of_vectors();
     table_write(18'h00100, 32'h8000_0000);
     for (int engine = 0; engine < 4; engine++)
       for (int t = 0; t < templates; t++) begin
@@ -1896,6 +1901,264 @@ module pcl_tb;
     drain();
   endtask
 
+  // Label queue fill
+  // Every fill key has four labels in each address engine, and all sixteen
+  // of its address pairs fall in one bank, so the stage-1 generator holds
+  // each key for many cycles while later keys queue for admission. Five pairs
+  // hit and between them use all eight address labels, so a key with any
+  // address label bit changed loses a hit and with it the overflow bit.
+  localparam int FILL_TEMPLATES = 12;
+  localparam int FILL_KEYS = 96;
+  localparam int FILL_SEED = 7;
+  localparam int FILL_STALL_CYCLES = 8;
+  localparam logic [7:0] FILL_PROTOCOL = 8'h11;
+
+  logic [11:0] fill_sources [0:FILL_TEMPLATES - 1][0:3];
+  logic [11:0] fill_destinations [0:FILL_TEMPLATES - 1][0:3];
+  logic [11:0] fill_ports [0:1];
+  logic [11:0] fill_port_pair;
+
+  // Track the longest wait of an offered key
+  bit watch_stalls;
+  int stall_run;
+  int longest_stall;
+
+  always @(posedge clk_sample)
+    if (watch_stalls) begin
+      if (key_valid === 1'b1 && key_ready === 1'b0)
+        stall_run++;
+      else
+        stall_run = 0;
+      if (stall_run > longest_stall)
+        longest_stall = stall_run;
+    end
+
+  // Tell whether every hash with these bits 15:12 selects one bank
+  function automatic bit whole_block(logic [23:0] h);
+    return ((32'({h[15:12], 12'h000}) * 32'd12) >> 16) == ((32'({h[15:12], 12'hFFF}) * 32'd12) >> 16);
+  endfunction
+
+  // Draw a label that keeps bits 15:12 of the base pair's hash
+  // The hash is linear, so a label that keeps them with one partner keeps
+  // them with every partner whose own change also keeps them.
+  function automatic logic [11:0] label_in_block(logic [11:0] source, logic [11:0] destination,
+                                                 bit replace_source);
+    logic [23:0] base;
+    logic [23:0] h;
+    int value;
+    base = u_image.hash(2'b01, {source, destination, 12'h000});
+    forever begin
+      value = $urandom_range(4095, 1);
+      if (label_taken[value])
+        continue;
+      if (replace_source)
+        h = u_image.hash(2'b01, {12'(value), destination, 12'h000});
+      else
+        h = u_image.hash(2'b01, {source, 12'(value), 12'h000});
+      if (h[15:12] == base[15:12]) begin
+        label_taken[value] = 1;
+        return 12'(value);
+      end
+    end
+  endfunction
+
+  // Place the one port pair that every fill key shares
+  task automatic place_fill_ports(int draw);
+    bit clear;
+    do begin
+      fill_ports[0] = fresh_label();
+      fill_ports[1] = fresh_label();
+      fill_port_pair = fresh_label();
+      clear = misses(2'b10, {fill_ports[0], fill_ports[1], 12'h000});
+      add_entry(2'b10, {fill_ports[0], fill_ports[1], 12'h000}, {2'b00, fill_port_pair});
+      if (!clear || !pending_fit(draw)) begin
+        pending.delete();
+        clear = 0;
+      end
+    end while (!clear);
+    write_pending(draw);
+    for (int engine = 2; engine < 4; engine++) begin
+      table_write(engine_address(engine, 0, WEB_BASE), 32'(WEB_BASE) << 8);
+      table_write(engine_address(engine, 'h1000, WEB_BASE), 32'(fill_ports[engine - 2]));
+      table_write(engine_address(engine, 'h1004, WEB_BASE), 32'h0001_0000);
+    end
+  endtask
+
+  // Draw one fill template's labels and entries
+  task automatic place_fill_template(int t, int draw);
+    logic [11:0] sources [0:3];
+    logic [11:0] destinations [0:3];
+    logic [11:0] pairs [0:4];
+    int pair_source [0:4];
+    int pair_destination [0:4];
+    int bank;
+    int first;
+    int second;
+    bit clear;
+    do begin
+      do begin
+        sources[0] = fresh_label();
+        destinations[0] = fresh_label();
+      end while (!whole_block(u_image.hash(2'b01, {sources[0], destinations[0], 12'h000})));
+      for (int i = 1; i < 4; i++) begin
+        sources[i] = label_in_block(sources[0], destinations[0], 1);
+        destinations[i] = label_in_block(sources[0], destinations[0], 0);
+      end
+      for (int k = 0; k < 5; k++)
+        pairs[k] = fresh_label();
+      clear = 1;
+      for (int c = 0; c < 16; c++)
+        clear &= misses(2'b01, {sources[c / 4], destinations[c % 4], 12'h000});
+      for (int k = 0; k < 5; k++)
+        clear &= misses(2'b11, {pairs[k], fill_port_pair, protocol_label});
+
+      // Hit the four diagonal pairs and one more, and give two of them a rule
+      for (int k = 0; k < 4; k++) begin
+        pair_source[k] = k;
+        pair_destination[k] = k;
+      end
+      pair_source[4] = $urandom_range(3);
+      pair_destination[4] = (pair_source[4] + 1 + $urandom_range(2)) % 4;
+      for (int k = 0; k < 5; k++)
+        add_entry(2'b01, {sources[pair_source[k]], destinations[pair_destination[k]], 12'h000},
+                  {2'b00, pairs[k]});
+      first = $urandom_range(4);
+      second = (first + 1 + $urandom_range(3)) % 5;
+      add_entry(2'b11, {pairs[first], fill_port_pair, protocol_label}, 14'($urandom_range(16383, 1)));
+      add_entry(2'b11, {pairs[second], fill_port_pair, protocol_label}, 14'($urandom_range(16383, 1)));
+      if (!clear || !pending_fit(draw)) begin
+        pending.delete();
+        clear = 0;
+      end
+    end while (!clear);
+    write_pending(draw);
+
+    // Check the bank of every address pair
+    bank = u_image.bank_of(2'b01, {sources[0], destinations[0], 12'h000});
+    for (int c = 1; c < 16; c++)
+      if (u_image.bank_of(2'b01, {sources[c / 4], destinations[c % 4], 12'h000}) != bank)
+        fail($sformatf("fill template %0d: address pair %0d on bank %0d, not %0d", t, c,
+                       u_image.bank_of(2'b01, {sources[c / 4], destinations[c % 4], 12'h000}), bank));
+
+    // Write four labels in each address engine
+    table_write(engine_address(0, 'h1000, TEMPLATE_BASE + t), {sources[2][7:0], sources[1], sources[0]});
+    table_write(engine_address(0, 'h1004, TEMPLATE_BASE + t), {16'h0004, sources[3], sources[2][11:8]});
+    table_write(engine_address(1, 'h1000, TEMPLATE_BASE + t), {destinations[2][7:0], destinations[1],
+                destinations[0]});
+    table_write(engine_address(1, 'h1004, TEMPLATE_BASE + t), {16'h0004, destinations[3], destinations[2][11:8]});
+    for (int engine = 0; engine < 2; engine++)
+      table_write(engine_address(engine, 0, TEMPLATE_BASE + t), 32'(TEMPLATE_BASE + t) << 8);
+    fill_sources[t] = sources;
+    fill_destinations[t] = destinations;
+  endtask
+
+  // Count the address label bits that stay at one value over all templates
+  function automatic int constant_label_bits();
+    logic [11:0] ones;
+    logic [11:0] zeros;
+    int count;
+    count = 0;
+    for (int slot = 0; slot < 8; slot++) begin
+      ones = '0;
+      zeros = '0;
+      for (int t = 0; t < FILL_TEMPLATES; t++) begin
+        ones |= slot < 4 ? fill_sources[t][slot] : fill_destinations[t][slot - 4];
+        zeros |= ~(slot < 4 ? fill_sources[t][slot] : fill_destinations[t][slot - 4]);
+      end
+      count += $countones(~(ones & zeros));
+    end
+    return count;
+  endfunction
+
+  // Fill the label queue from the ports and check every result
+  task automatic fill_label_queue();
+    realtime begin_time;
+    int writes;
+    logic [15:0] outcome [0:FILL_TEMPLATES - 1];
+    int probe_count [0:FILL_TEMPLATES - 1];
+    logic [103:0] tuple;
+    logic [159:0] vector;
+    longint expected_probes;
+    logic [31:0] data;
+    logic [31:0] probes;
+    int in_use;
+    int peak;
+    int t;
+
+    // Draw the tables from their own seed, beside those of the vector file
+    void'($urandom(FILL_SEED));
+    begin_time = $realtime;
+    writes = u_apb.transfers;
+    image_of_vectors();
+    foreach (label_taken[i])
+      label_taken[i] = 0;
+    protocol_label = fresh_label();
+    table_write(18'h00108, {16'h8000, 8'hFF, FILL_PROTOCOL});
+    table_write(18'h0010C, 32'(protocol_label));
+    place_fill_ports(1);
+    for (t = 0; t < FILL_TEMPLATES; t++)
+      place_fill_template(t, 1);
+    phase($sformatf("label queue fill: %0d templates in %0d table writes, %.0f ns", FILL_TEMPLATES,
+                    u_apb.transfers - writes, $realtime - begin_time));
+    if (constant_label_bits() != 0)
+      fail($sformatf("label queue fill: %0d address label bits keep one value in every template",
+                     constant_label_bits()));
+
+    // Work out each template's result from the bench's image
+    for (t = 0; t < FILL_TEMPLATES; t++) begin
+      u_image.classify_wide(fill_sources[t], fill_destinations[t], fill_ports[0], fill_ports[1], protocol_label,
+                            outcome[t], probe_count[t]);
+      if (probe_count[t] != 21 || outcome[t][0] !== 1'b1)
+        fail($sformatf("fill template %0d: %0d probes and overflow %b in the bench's image, not 21 and 1", t,
+                       probe_count[t], outcome[t][0]));
+    end
+    expected_probes = 0;
+    for (int k = 0; k < FILL_KEYS; k++) begin
+      t = k % FILL_TEMPLATES;
+      tuple = {8'(TEMPLATE_BASE + t), 24'($urandom()), 8'(TEMPLATE_BASE + t), 24'($urandom()), 8'(WEB_BASE),
+               8'($urandom()), 8'(WEB_BASE), 8'($urandom()), FILL_PROTOCOL};
+      vector = {tuple, outcome[t], outcome[t], 8'(probe_count[t]), 8'hFF, 8'h00};
+      u_keys.vectors[DRAW_VECTOR + k] = vector;
+      u_check.vectors[DRAW_VECTOR + k] = vector;
+      expected_probes += probe_count[t];
+    end
+
+    // Offer the keys back to back with merging off and res_ready high
+    u_apb.write(CTRL, 32'h3);
+    u_apb.write(PROBES, 0);
+    u_apb.write(CONTEXTS, 0);
+    u_keys.set_gap(0);
+    u_check.set_ready(100);
+    stall_run = 0;
+    longest_stall = 0;
+    watch_stalls = 1;
+    for (int k = 0; k < FILL_KEYS; k++)
+      u_keys.queue_key(DRAW_VECTOR + k);
+    wait_cycles(100);
+    read_register(CONTEXTS, data);
+    in_use = int'(data[4:0]);
+    drain();
+    watch_stalls = 0;
+    read_register(CONTEXTS, data);
+    peak = int'(data[12:8]);
+    read_register(PROBES, probes);
+    u_apb.write(CTRL, 32'h1);
+    phase($sformatf("label queue fill: %0d keys, longest wait for key_ready %0d cycles", FILL_KEYS, longest_stall));
+    phase($sformatf("label queue fill: %0d contexts in use midway, peak %0d, PROBES %0d", in_use, peak, probes));
+
+    // The key port must stall on the label queue's credit, with contexts to spare
+    if (longest_stall < FILL_STALL_CYCLES)
+      fail($sformatf("label queue fill: longest wait for key_ready %0d cycles, expected %0d or more", longest_stall,
+                     FILL_STALL_CYCLES));
+    if (in_use >= 24 || peak >= 24)
+      fail($sformatf("label queue fill: %0d contexts in use midway and a peak of %0d, so the contexts were the limit",
+                     in_use, peak));
+    if (peak < 13)
+      fail($sformatf("label queue fill: peak contexts %0d, below the 12 queued keys and one admitted", peak));
+    if (probes != 32'(expected_probes))
+      fail($sformatf("label queue fill: PROBES %0d, expected %0d", probes, expected_probes));
+  endtask
+
   // Long back-pressure
   task automatic test_backpressure();
     logic [31:0] data;
@@ -1922,6 +2185,9 @@ module pcl_tb;
     drain();
     read_register(CONTEXTS, data);
     phase($sformatf("%0d results in order, peak contexts %0d", u_check.received, data[12:8]));
+
+    phase("label queue filled by keys on one bank, res_ready high");
+    fill_label_queue();
   endtask
 
   // Clear every word that the loaded table list wrote

@@ -131,4 +131,68 @@ module pcl_tb_bank_image;
     outcome = {best_rule, hit, 1'b0};
   endfunction
 
+  // Classify a key with four labels in each address engine and one in each port engine
+  function automatic void classify_wide(input logic [11:0] sources [0:3], input logic [11:0] destinations [0:3],
+                                        input logic [11:0] source_port, input logic [11:0] destination_port,
+                                        input logic [11:0] protocol, output logic [15:0] outcome,
+                                        output int probes);
+    logic [11:0] pair_label [0:15];
+    logic [11:0] pair_rank [0:15];
+    bit pair_hit [0:15];
+    bit taken [0:15];
+    logic [11:0] kept [$];
+    logic [13:0] result;
+    logic [11:0] rank;
+    logic [11:0] port_pair;
+    logic [13:0] best_rule;
+    logic [11:0] best_rank;
+    bit port_hit;
+    bit hit;
+    int hits;
+    int best;
+
+    // Look up all sixteen address pairs
+    hits = 0;
+    for (int c = 0; c < 16; c++) begin
+      pair_hit[c] = lookup(2'b01, {sources[c / 4], destinations[c % 4], 12'h000}, result, rank);
+      pair_label[c] = result[11:0];
+      pair_rank[c] = rank;
+      taken[c] = 0;
+      if (pair_hit[c])
+        hits++;
+    end
+
+    // Keep the four best, by priority and then by the lower combination number
+    kept = {};
+    for (int k = 0; k < 4; k++) begin
+      best = -1;
+      for (int c = 0; c < 16; c++)
+        if (pair_hit[c] && !taken[c] && (best < 0 || pair_rank[c] > pair_rank[best]))
+          best = c;
+      if (best >= 0) begin
+        taken[best] = 1;
+        kept.push_back(pair_label[best]);
+      end
+    end
+
+    // Cross the kept pairs with the port pair
+    port_hit = lookup(2'b10, {source_port, destination_port, 12'h000}, result, rank);
+    port_pair = result[11:0];
+    probes = 17;
+    hit = 0;
+    best_rule = '0;
+    best_rank = '0;
+    if (port_hit)
+      foreach (kept[a]) begin
+        probes++;
+        if (lookup(2'b11, {kept[a], port_pair, protocol}, result, rank) &&
+            (!hit || rank > best_rank || (rank == best_rank && result < best_rule))) begin
+          best_rule = result;
+          best_rank = rank;
+          hit = 1;
+        end
+      end
+    outcome = {best_rule, hit, hits > 4};
+  endfunction
+
 endmodule
