@@ -281,11 +281,19 @@ module pcl_tb;
 
   // Note the setup and completing edges of each transfer just before they come
   always @(posedge pclk_sample) begin
-    if (apb_psel === 1'b1 && apb_penable === 1'b0) begin
-      setup_core_edge = core_edges;
+    bit setup;
+    bit done;
+    setup = apb_psel === 1'b1 && apb_penable === 1'b0;
+    done = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+    if (setup)
       setup_apb_edge = apb_edges + 1;
-    end
-    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)
+
+    // Step past a clk edge that falls on this instant, since the edge count could miss it
+    while (clk_sample)
+      #0.001;
+    if (setup)
+      setup_core_edge = core_edges;
+    if (done)
       done_core_edge = core_edges;
   end
 
