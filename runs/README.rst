@@ -364,3 +364,24 @@ beside this file give the cause and fix of each run that decided something.
      - 0 router violations
      - not read
      - :doc:`r5_head_routed`
+   * - P12
+     - trial of the larger scheduler (before the admission change of
+       ``11115b9``)
+     - placement
+     - +3.3
+     - 0
+     - not run
+     - placer estimate only
+     - not run
+     - about 18,000
+     - :doc:`r6_scheduler_sizes`
+   * - R6
+     - 11115b9 (16 key slots, pool of 36, label queue of 12)
+     - global routing
+     - -28.0 (+7.4 placed, -40.5 after the tree)
+     - -1.40
+     - +10.9 (SS), -1.5 (FF)
+     - 0
+     - not run
+     - 18,108 placed
+     - :doc:`r6_scheduler_sizes`

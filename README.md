@@ -8,58 +8,57 @@ The parser-to-editor header bus crosses it through two register stages. It
 is one flat ASAP7 block at 1.125 GHz with 24 SRAM macros, floorplanned
 around its hash-bank crossbar.
 
-<img src="runs/r5_route.png" alt="Routed layout of run R5" width="320">
+**Not signed off, and the head is not laid out to the end.** The RTL
+changed at commits `e930b36` and `11115b9`: the `CONTEXTS` peak is loaded
+from the count's next value, so no read shows the peak below the count, and
+the scheduler has 16 key slots, a pool of 36 candidates and a label queue of
+12, so that distinct 12-probe keys and web traffic with random labels keep
+one key every two cycles (bench run `workload`, four random table draws of
+each at 562.5 Mpps). The design review of the change is in
+`doc/design_review.rst` (T1 to T6).
 
-The routed layout of run R5 (detailed routing of the head's flow, before the
-ECOs), drawn by `flow/image.tcl` with `IMAGE_STAGE=6_route` from a DEF of
-`6_route.odb` written for it: the banks in facing pairs at the north and
-south, the field tables at the west, and the scheduler's hub in the corridor
-between them. `runs/route.png` is run R4's, written by `make views`.
+The new RTL has been laid out only through global routing, in run R6
+(`runs/r6_scheduler_sizes.rst`): 120,127 cells after synthesis, setup
++7.4 ps at SS after placement, -40.5 ps after the tree's repair and
+-28.0 ps at global routing with no overflow. The worst paths are the
+pool's 36-entry pick into the port issue registers, with the launching pool
+entries about 90 ps later on the clock tree than the port registers. This
+must be fixed before detailed routing. Detailed routing, the ECOs, the
+finish stage, the views and sign-off have not run on the head.
 
-**Not signed off.** The last sign-off, run R4S (`make signoff
-SIGNOFF_ARGS="--record -j 12"` on a clean clone of commit `0469742`, on run
-R4's routed database), ended:
+Every routed and sign-off figure below marked R4S or R5 is of the earlier
+RTL (12 key slots, commit `c049a9e`'s RTL) and is not a figure of the head.
+The last sign-off, run R4S (`make signoff SIGNOFF_ARGS="--record -j 12"` on
+a clean clone of commit `0469742`, on run R4's routed database), ended:
 
     SIGNOFF FAIL pcl (not signed off): 23 passed; failed: lvs, electrical; open: routing, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-`lvs` and `electrical` failed only on their pending rows, which had nothing
-left to cover, and every other item in them passed; the rows are removed
-since. The misses are hold (-9.1 ps at FF on 7 endpoints, -6.9 ps at SS on
-one) and the router's 6 M4 spacing violations at the field tables' stacked
-SRAMs, both in `signoff/pending` (`runs/r4s_signoff.rst`). Setup at every
-corner, slew, DRC, LVS and static IR drop pass. The lock was not compared in
-that run (the clone sat outside the project's place); CI compares it.
-
-Since then the head's flow has been run through detailed routing and both
-ECOs in run R5 (`runs/r5_head_routed.rst`, flow of commit `c775248`): the
-router ends clean (0 violations after its sixth pass, 2 h 56 min at 14
-threads), and in the flow's own figures setup is +0.2 ps at SS after the
-threshold ECO and hold +22.7 ps at SS and +4.0 ps at FF after the hold ECO's
-77 buffers. The detailed routing of the hold ECO's 154 nets, the finish
-stage and sign-off have not run on it, so none of R5 is signed off.
+`runs/r5_route.png` is the routed layout of run R5 (earlier RTL), and
+`runs/r4s_signoff.rst` and `runs/r5_head_routed.rst` record those runs.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, 12-probe keys | at least 562 Mpps | 563.2 Mpps | bench `workload`, CI on `f1caff4` |
-| Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 438.6 Mpps (missed) | bench `mix`, CI on `6588794` |
+| Sustained rate, 12-probe keys | at least 562 Mpps | 562.5 Mpps, the lowest over sequential labels (563.2) and 8 random-label draws of distinct and web keys | bench `workload`, RTL of `11115b9` |
+| Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 462.9 Mpps (missed) | bench `mix`, RTL of `11115b9` |
 | Probe round trip | at most 6 cycles, equal at every bank | 4 cycles at all 12 banks | bench `latency`, CI on `f1caff4` |
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency`, CI on `f1caff4` |
-| Setup at SS, placed | WNS no worse than -45 ps | +5.3 ps, TNS 0 | P11 and CI, `a2ac796` |
-| Setup at SS, routed | no violation | +1.0 ps, met at every corner | R4S, sign-off on `0469742` |
-| Setup and hold, routed, flow's figures | no violation | setup +0.2 ps at SS; hold +22.7 ps SS, +4.0 ps FF after the hold ECO's repair, its nets not yet routed (not signed off) | R5, `c775248` |
-| Hold at SS, TT and FF, both modes | no violation | -6.9 ps SS, -6.3 ps TT (1 endpoint), -9.1 ps FF (7 endpoints) (missed) | R4S, sign-off on `0469742` |
-| Slew | at most 320 ps | met, worst 319.7 ps at SS | R4S, sign-off on `0469742` |
-| Static IR drop | within 3% per rail | VDD 1.43%, VSS 1.52% | R4S, sign-off on `0469742` |
-| Routing, DRC, LVS | clean | DRC and LVS pass; the router left 6 M4 spacing violations (missed) | R4S, sign-off on `0469742` |
-| Routing, flow's router | clean | 0 violations (not signed off) | R5, `c775248` |
-| SLVT share | at most 32% of cells | 13.3% placed | P11, `a2ac796` |
+| Setup at SS, placed | WNS no worse than -45 ps | +7.4 ps, TNS 0 | R6, `11115b9` |
+| Setup at SS, global routing | no violation before detailed routing | -28.0 ps, TNS -1.40 ns (open) | R6, `11115b9` |
+| Setup at SS, routed | no violation | +1.0 ps, met at every corner | R4S, sign-off on `0469742` (earlier RTL) |
+| Setup and hold, routed, flow's figures | no violation | setup +0.2 ps at SS; hold +22.7 ps SS, +4.0 ps FF after the hold ECO's repair, its nets not yet routed (not signed off) | R5, `c775248` (earlier RTL) |
+| Hold at SS, TT and FF, both modes | no violation | -6.9 ps SS, -6.3 ps TT (1 endpoint), -9.1 ps FF (7 endpoints) (missed) | R4S, sign-off on `0469742` (earlier RTL) |
+| Slew | at most 320 ps | met, worst 319.7 ps at SS | R4S, sign-off on `0469742` (earlier RTL) |
+| Static IR drop | within 3% per rail | VDD 1.43%, VSS 1.52% | R4S, sign-off on `0469742` (earlier RTL) |
+| Routing, DRC, LVS | clean | DRC and LVS pass; the router left 6 M4 spacing violations (missed) | R4S, sign-off on `0469742` (earlier RTL) |
+| Routing, flow's router | clean | 0 violations (not signed off) | R5, `c775248` (earlier RTL) |
+| SLVT share | at most 32% of cells | 14.5% placed | R6, `11115b9` |
 | Outline | aspect 1.29 to 1.31, 97,280 to 97,293 um2 | 272.97 x 356.40 um, aspect 1.306, 97,286.5 um2 | floorplan, RTL freeze `d2716a5` |
-| Utilization | 46% at RTL freeze | 46.8% (15,939 um2 of cells) | P11, `a2ac796` |
-| Cells | about 50,000 (estimate) | 106,479 after synthesis, 110,604 placed (missed) | P11 and a make run of `a2ac796` |
+| Utilization | 46% at RTL freeze | 49.1% (18,108 um2 of cells) | R6, `11115b9` |
+| Cells | about 50,000 (estimate) | 120,127 after synthesis, 124,559 placed (missed) | R6, `11115b9` |
 | Scan | at most 16 chains | 16 chains, every one shifted through the final netlist | B8, `make scan-sim` |
-| Power | reported | 135.9 mW at TT | R4S, sign-off on `0469742` |
+| Power | reported | 135.9 mW at TT | R4S, sign-off on `0469742` (earlier RTL) |
 
 `runs/README.rst` has the table of runs and a record of each; `runs/signoff.csv`
 holds the figures of the last recorded sign-off run.
@@ -68,14 +67,23 @@ holds the figures of the last recorded sign-off run.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`,
 `doc/scheduler.rst`), the reference and cycle models (`model/`), the RTL
-(`rtl/`, changed after freeze only in the stage-2 generator's hash, for
-timing), the self-checking testbench with twelve runs, reset runs among them
-(`tb/`, `tests/cases/`), constraints by mode (`constraints/`), the flow from
-synthesis to GDS with the hand-off views and their model check (`flow/`,
-`Makefile`), the integration notes (`doc/integration.rst`), placed timing at
-SS (P9), static IR drop (I1, and on the routed database in R4S), and, in
-sign-off of R4's routed database (R4S), setup at every corner, slew and
-capacitance, DRC and LVS.
+(`rtl/`, changed after freeze in the stage-2 generator's hash for timing,
+and in the context peak and the scheduler's sizes at `e930b36` and
+`11115b9`), the self-checking testbench with twelve runs, reset runs among
+them (`tb/`, `tests/cases/`), constraints by mode (`constraints/`), the flow
+from synthesis to GDS with the hand-off views and their model check
+(`flow/`, `Makefile`), and placed timing at SS of the head (R6). On the
+earlier RTL only: static IR drop (I1, R4S) and, in sign-off of R4's routed
+database (R4S), setup at every corner, slew and capacitance, DRC and LVS.
+The integration notes (`doc/integration.rst`) and hand-off views were
+written from run B8 of the earlier RTL and are not yet redone for the head.
+
+Open on the head: the layout from detailed routing on (run R6 stops at
+global routing with setup at -28.0 ps at SS, the pool's pick into the port
+issue registers), and with it every routed and sign-off item below. A
+mutant in the twelfth label-queue entry (`rtl/pcl_sched_labels.sv:39`)
+survives the bench, although the `backpressure` run now fills the queue;
+the mutants check passes with 28 of 30 and 18 of 20 caught.
 
 Open, each in `signoff/pending` with its figure and cause:
 
