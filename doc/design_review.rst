@@ -111,7 +111,7 @@ recorded in ``runs/``.
      - serious
      - Regions derived from the macro sizes: 94.7 um field-table regions and
        abutting 53.44 um bank pairs, a core of at least 255 x 331.5 um.
-     - ``flow/floorplan.tcl`` checks the sizes. ``scripts/check_floorplan.py``
+     - ``flow/floorplan.tcl`` checks the sizes. ``scripts/check_floorplan.tcl``
        and the placed layout picture.
    * - R12
      - The power total left out the macros' Liberty power, so the drop came

@@ -376,7 +376,10 @@ synthesis to placement of run P3; the rank compare's own module, added after,
 brings synthesis to 13,212 um2), which gives a core of
 270.81 x 352.08 um (95,349 um2) and a die of 272.97 x 356.40 um, aspect
 1.306. The placed figure on this outline is recorded with its run in
-``runs/``.
+``runs/``. The floorplan check holds the placed utilization within 2 points
+of 46%. With the larger scheduler of commit ``11115b9`` the outline stays as
+fixed, and run R6 placed 18,108 um2 of cells on it, 49.1% of the core; that
+miss stands in ``signoff/pending`` (row ``utilization``).
 The die adds a pin margin of 1.08 um east and west and
 2.16 um north and south outside the core, so that pins do not cut the vias of
 the edge rows.

@@ -14,9 +14,37 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# A check that fails stops the script unless signoff/pending lists it under
+# its own name (a key without a colon, first word of a line) with its figure;
+# it is then reported as a listed miss. A listed check that passes fails, so
+# that the row is taken out. PENDING_FILE names another file (a test input).
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+  set pending_file $::env(PENDING_FILE)
+}
+if {![file readable $pending_file]} {
+  error "check: cannot read $pending_file"
+}
+set pending_keys {}
+set handle [open $pending_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} {
+    lappend pending_keys $key
+  }
+}
+close $handle
+set listed_misses 0
+
 proc result {name ok detail} {
-  if {$ok} {
+  set listed [expr {[lsearch -exact $::pending_keys $name] >= 0}]
+  if {$ok && !$listed} {
     puts [format "  %-22s pass  %s" $name $detail]
+  } elseif {$ok} {
+    puts [format "  %-22s FAIL  %s (passes, but signoff/pending lists it: take the row out)" $name $detail]
+    incr ::failures
+  } elseif {$listed} {
+    puts [format "  %-22s MISS  %s (listed in signoff/pending)" $name $detail]
+    incr ::listed_misses
   } else {
     puts [format "  %-22s FAIL  %s" $name $detail]
     incr ::failures
@@ -71,7 +99,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 if {$outline_from_cells} {
   result utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 2.0}] \
-    "[format %.1f $utilization]% against [expr {100.0 * $target_utilization}]% at RTL freeze"
+    "[format %.1f $utilization]% against [expr {100.0 * $target_utilization}]% at RTL freeze, within 2 points (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2)"
 } else {
   result utilization 1 "[format %.1f $utilization]% on the trial outline (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2)"
 }
@@ -468,7 +496,14 @@ if {$stitched} {
   result scan_chains 1 "$scan_flops scan flops, not stitched yet"
 }
 
+if {$listed_misses} {
+  puts "check: $listed_misses listed misses (signoff/pending)"
+}
 if {$failures} {
   error "check: $failures checks failed"
 }
-puts "check: all passed"
+if {$listed_misses} {
+  puts "check: all others passed"
+} else {
+  puts "check: all passed"
+}

@@ -55,7 +55,7 @@ a clean clone of commit `0469742`, on run R4's routed database), ended:
 | Routing, flow's router | clean | 0 violations (not signed off) | R5, `c775248` (earlier RTL) |
 | SLVT share | at most 32% of cells | 14.5% placed | R6, `11115b9` |
 | Outline | aspect 1.29 to 1.31, 97,280 to 97,293 um2 | 272.97 x 356.40 um, aspect 1.306, 97,286.5 um2 | floorplan, RTL freeze `d2716a5` |
-| Utilization | 46% at RTL freeze | 49.1% (18,108 um2 of cells) | R6, `11115b9` |
+| Utilization | 46% at RTL freeze, within 2 points (`make check-floorplan`) | 49.1% (18,108 um2 of placed cells; 15,202 at the freeze) (missed, listed) | R6, `11115b9` |
 | Cells | about 50,000 (estimate) | 120,127 after synthesis, 124,559 placed (missed) | R6, `11115b9` |
 | Scan | at most 16 chains | 16 chains, every one shifted through the final netlist | B8, `make scan-sim` |
 | Power | reported | 135.9 mW at TT | R4S, sign-off on `0469742` (earlier RTL) |
@@ -133,9 +133,14 @@ Open without a failing check, listed here only:
 
 Open in `signoff/pending` as well:
 
-- The 36/3-probe mix, 438.6 Mpps after three design attempts
+- The 36/3-probe mix, 462.9 Mpps after three design attempts
   (`doc/scheduler.rst`).
 - The cell count, about twice the planned estimate.
+- Utilization: 49.1% of the fixed outline on R6's placement against 46%
+  within 2 points at RTL freeze; the larger scheduler brought the growth.
+  The floorplan check (`scripts/check_floorplan.tcl`) reports a failing
+  check that `signoff/pending` lists under its own name as a listed miss,
+  and fails on a listed check that passes.
 
 A full sign-off from a clean checkout with an empty build folder (`make
 signoff`) has not been run on the flow of the head, whose floorplan and
