@@ -81,8 +81,10 @@ if {[info exists ::env(SWAP_SETUP_TARGET)]} {
 # Each kind of swap runs until a pass finds nothing to swap, at most
 # swap_passes times. On run R5's routes the setup swaps were still gaining
 # at the fourth pass (3 swaps) and stopped there with 2 clock-gate enable
-# endpoints at -1.9 ps, so the cap is 8.
-set swap_passes 8
+# endpoints at -1.9 ps, so the cap was 8. On run R6's routes (the larger
+# scheduler) the eighth pass still made 16 swaps at 10 endpoints and left
+# -14.7 ps at SS with RVT and LVT cells on the worst path, so the cap is 24.
+set swap_passes 24
 # A trial sets a tighter slew limit on the design (ps) to find work
 if {[info exists ::env(SWAP_SLEW_LIMIT)]} {
   set_max_transition $::env(SWAP_SLEW_LIMIT) [current_design]
