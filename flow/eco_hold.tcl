@@ -1,4 +1,4 @@
-# Hold ECO on the routed database, after the threshold ECO
+# Setup buffers and hold ECO on the routed database, after the threshold ECO
 # The threshold swaps (flow/eco_swap.tcl) leave the hold misses that no
 # swap can mend: on run R4 the flow's timing reads -12.4 ps at FF on 16
 # endpoints and -16.4 ps at SS on the path from the scan_in[11] port, and
@@ -84,6 +84,20 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set places_before [pin_places]
+
+# Buffer the setup misses that the threshold swaps leave
+# On run R6's routes the swaps stopped at -4.8 ps at SS on 2 endpoints
+# after 24 passes; the worst ends in 195 ps of slew on a single-fanout net
+# of 11.5 fF (an AOI211x1 that drives the scheduler's head_addr_owner
+# register over a long wire), which costs 46 ps of setup time. Only buffers
+# are inserted: a resized cell would move locked cells.
+set setup_margin_ps 3
+if {[catch {repair_timing -setup -sequence "buffer" -setup_margin $setup_margin_ps -skip_buffer_removal \
+      -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap \
+      -max_passes 20 -verbose} message]} {
+  puts "hold: setup buffering stopped: $message"
+}
+report_hold "setup buffers"
 
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose} message]} {
   puts "hold: repair stopped: $message"
