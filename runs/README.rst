@@ -376,12 +376,25 @@ beside this file give the cause and fix of each run that decided something.
      - about 18,000
      - :doc:`r6_scheduler_sizes`
    * - R6
-     - 11115b9 (16 key slots, pool of 36, label queue of 12)
-     - global routing
-     - -28.0 (+7.4 placed, -40.5 after the tree)
-     - -1.40
-     - +10.9 (SS), -1.5 (FF)
+     - 11115b9 (16 key slots, pool of 36, label queue of 12); flow of
+       cd2eb89 to routing, ee88b1f for the threshold ECO, 467dce2 for the
+       ECO stage
+     - final layout and views; sign-off of the timing groups in R6T
+     - +2.0 final (-28.0 global routing, -32.4 routed, -4.8 after the
+       threshold ECO)
+     - 0 (-1.40 global routing, -1.12 routed)
+     - +14.4 (SS), +4.0 (FF) final
      - 0
+     - 0 (router), 0 (ECO routing)
+     - 18,108 placed; 19,271 final
+     - :doc:`r6_scheduler_sizes`
+   * - R6T
+     - 467dce2, on R6's build folder
+     - ``signoff run --only corners,parasitics,slack,clocks,electrical``
+     - +2.0 (SS), every corner and mode met
+     - 0
+     - +14.4 (SS), +10.2 (TT), +4.0 (FF)
+     - 
      - not run
-     - 18,108 placed
+     - 
      - :doc:`r6_scheduler_sizes`

@@ -8,7 +8,7 @@ The parser-to-editor header bus crosses it through two register stages. It
 is one flat ASAP7 block at 1.125 GHz with 24 SRAM macros, floorplanned
 around its hash-bank crossbar.
 
-**Not signed off, and the head is not laid out to the end.** The RTL
+**Not signed off.** The RTL
 changed at commits `e930b36` and `11115b9`: the `CONTEXTS` peak is loaded
 from the count's next value, so no read shows the peak below the count, and
 the scheduler has 16 key slots, a pool of 36 candidates and a label queue of
@@ -17,14 +17,18 @@ one key every two cycles (bench run `workload`, four random table draws of
 each at 562.5 Mpps). The design review of the change is in
 `doc/design_review.rst` (T1 to T6).
 
-The new RTL has been laid out only through global routing, in run R6
-(`runs/r6_scheduler_sizes.rst`): 120,127 cells after synthesis, setup
-+7.4 ps at SS after placement, -40.5 ps after the tree's repair and
--28.0 ps at global routing with no overflow. The worst paths are the
-pool's 36-entry pick into the port issue registers, with the launching pool
-entries about 90 ps later on the clock tree than the port registers. This
-must be fixed before detailed routing. Detailed routing, the ECOs, the
-finish stage, the views and sign-off have not run on the head.
+The new RTL has been laid out to the end in run R6
+(`runs/r6_scheduler_sizes.rst`, commit `11115b9`'s RTL; flow of commit
+`467dce2` from detailed routing on): 120,127 cells after synthesis, setup
++7.4 ps at SS after placement, -28.0 ps at global routing with no overflow,
+-32.4 ps after detailed routing (0 router violations), -4.8 ps after the
+threshold ECO, and +2.0 ps at SS with hold +14.4 ps at SS and +4.0 ps at FF
+on the final extraction (the flow's figures, `make views`) after the ECO
+stage's 55 setup and 77 hold buffers, whose routing ended with 0
+violations. Sign-off's own timing groups on that layout (run R6T) meet
+setup and hold at every corner in both modes: setup +2.0 ps at SS, hold
++4.0 ps at FF. A full sign-off (`make signoff`) has not
+run on R6.
 
 Every routed and sign-off figure below marked R4S or R5 is of the earlier
 RTL (12 key slots, commit `c049a9e`'s RTL) and is not a figure of the head.
@@ -33,7 +37,8 @@ a clean clone of commit `0469742`, on run R4's routed database), ended:
 
     SIGNOFF FAIL pcl (not signed off): 23 passed; failed: lvs, electrical; open: routing, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-`runs/r5_route.png` is the routed layout of run R5 (earlier RTL), and
+`runs/r6_final.png` is the final layout of run R6 (the head's RTL),
+`runs/r5_route.png` the routed layout of run R5 (earlier RTL), and
 `runs/r4s_signoff.rst` and `runs/r5_head_routed.rst` record those runs.
 
 ## Targets
@@ -46,14 +51,14 @@ a clean clone of commit `0469742`, on run R4's routed database), ended:
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency`, CI on `f1caff4` |
 | Setup at SS, placed | WNS no worse than -45 ps | +7.4 ps, TNS 0 | R6, `11115b9` |
 | Setup at SS, global routing | no violation before detailed routing | -28.0 ps, TNS -1.40 ns (open) | R6, `11115b9` |
-| Setup at SS, routed | no violation | +1.0 ps, met at every corner | R4S, sign-off on `0469742` (earlier RTL) |
-| Setup and hold, routed, flow's figures | no violation | setup +0.2 ps at SS; hold +22.7 ps SS, +4.0 ps FF after the hold ECO's repair, its nets not yet routed (not signed off) | R5, `c775248` (earlier RTL) |
-| Hold at SS, TT and FF, both modes | no violation | -6.9 ps SS, -6.3 ps TT (1 endpoint), -9.1 ps FF (7 endpoints) (missed) | R4S, sign-off on `0469742` (earlier RTL) |
-| Slew | at most 320 ps | met, worst 319.7 ps at SS | R4S, sign-off on `0469742` (earlier RTL) |
+| Setup at SS, routed | no violation | +2.0 ps, met at every corner in both modes (sign-off's timing groups only) | R6T, on R6's final layout, `467dce2` |
+| Setup and hold, routed, flow's figures | no violation | setup +2.0 ps at SS; hold +14.4 ps SS, +4.0 ps FF on the final extraction, after the threshold ECO and the ECO stage's setup and hold buffers (not signed off) | R6, flow of `467dce2` |
+| Hold at SS, TT and FF, both modes | no violation | +14.4 ps SS, +10.2 ps TT, +4.0 ps FF (sign-off's timing groups only; R4S on the earlier RTL: -9.1 ps at FF) | R6T, on R6's final layout, `467dce2` |
+| Slew | at most 320 ps | met (electrical passes) | R6T, on R6's final layout, `467dce2` |
 | Static IR drop | within 3% per rail | VDD 1.43%, VSS 1.52% | R4S, sign-off on `0469742` (earlier RTL) |
 | Routing, DRC, LVS | clean | DRC and LVS pass; the router left 6 M4 spacing violations (missed) | R4S, sign-off on `0469742` (earlier RTL) |
-| Routing, flow's router | clean | 0 violations (not signed off) | R5, `c775248` (earlier RTL) |
-| SLVT share | at most 32% of cells | 14.5% placed | R6, `11115b9` |
+| Routing, flow's router | clean | 0 violations after detailed routing and after the ECO stage's routing (not signed off) | R6, flow of `467dce2` |
+| SLVT share | at most 32% of cells | 15.0% of 138,048 cells in the final layout (14.5% placed) | R6, flow of `467dce2` |
 | Outline | aspect 1.29 to 1.31, 97,280 to 97,293 um2 | 272.97 x 356.40 um, aspect 1.306, 97,286.5 um2 | floorplan, RTL freeze `d2716a5` |
 | Utilization | 46% at RTL freeze, within 2 points (`make check-floorplan`) | 49.1% (18,108 um2 of placed cells; 15,202 at the freeze) (missed, listed) | R6, `11115b9` |
 | Cells | about 50,000 (estimate) | 120,127 after synthesis, 124,559 placed (missed) | R6, `11115b9` |
@@ -72,33 +77,35 @@ and in the context peak and the scheduler's sizes at `e930b36` and
 `11115b9`), the self-checking testbench with twelve runs, reset runs among
 them (`tb/`, `tests/cases/`), constraints by mode (`constraints/`), the flow
 from synthesis to GDS with the hand-off views and their model check
-(`flow/`, `Makefile`), and placed timing at SS of the head (R6). On the
-earlier RTL only: static IR drop (I1, R4S) and, in sign-off of R4's routed
-database (R4S), setup at every corner, slew and capacitance, DRC and LVS.
-The integration notes (`doc/integration.rst`) and hand-off views were
-written from run B8 of the earlier RTL and are not yet redone for the head.
+(`flow/`, `Makefile`), the head's layout to GDS with its views (R6), and
+in sign-off's timing groups on it (R6T) setup and hold at every corner in
+both modes, slew and capacitance. On the earlier RTL only: static IR drop
+(I1, R4S), DRC and LVS (R4S). The integration notes (`doc/integration.rst`)
+were written from run B8 of the earlier RTL and are not yet redone for the
+head; R6's views are in its build folder only, not yet handed off.
 
-Open on the head: the layout from detailed routing on (run R6 stops at
-global routing with setup at -28.0 ps at SS, the pool's pick into the port
-issue registers), and with it every routed and sign-off item below. A
-mutant in the twelfth label-queue entry (`rtl/pcl_sched_labels.sv:39`)
-survives the bench, although the `backpressure` run now fills the queue;
-the mutants check passes with 28 of 30 and 18 of 20 caught.
+Open on the head: sign-off of run R6's final layout (`make signoff` on its
+build folder) and with it every sign-off item below; setup at global routing
+missed its own target (-28.0 ps, the pool's pick into the pool's and the
+port issue registers) and was met only after the ECO stages. A mutant in
+the twelfth label-queue entry (`rtl/pcl_sched_labels.sv:39`) survives the
+bench, although the `backpressure` run now fills the queue; the mutants
+check passes with 28 of 30 and 18 of 20 caught.
+
+Sign-off's timing groups on R6's final layout (run R6T: `signoff run
+signoff/pcl.toml --only corners,parasitics,slack,clocks,electrical` on a
+clone of commit `467dce2` with R6's build folder) pass corners, parasitics
+and electrical, and slack in every item but one: setup +2.0 ps at SS, hold
++14.4 ps at SS, +10.2 ps at TT and +4.0 ps at FF, in both modes, and the one
+failing item is the pending row `pcl:slack` of R4S's hold misses, which had
+nothing left to cover and is taken out. Its `clocks` group had not finished
+when these figures were written, so it is not counted. The tie net's slew of
+R5 is met there too (the ECO stage moved that tie cell on R6 and its net was
+routed again). These are not a full sign-off: routing, DRC, LVS, IR and the
+function and logic groups have not run on R6.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Hold after routing (R4S): -6.9 ps at SS and -6.3 ps at TT on the path
-  from the `scan_in[11]` port, which reaches its flop through one RVT wire
-  repeater, and -9.1 ps at FF on 7 endpoints (that path, three `hdr_in_data`
-  port paths into the header's first stage, one field engine path into its
-  output stage). The threshold ECO (`flow/eco_swap.tcl`, `make swap`) took
-  setup from -31.0 to +1.0 ps and slew to none on R4's routes without new
-  wires, but swaps cannot slow these paths enough. The hold ECO stage
-  (`flow/eco_hold.tcl`, `make hold`) buffers them in the flow's figures
-  (+8.6 ps at SS, +4.0 ps at FF, 96 buffers and 192 nets to route); the
-  detailed routing of its nets, whose first pass still works the whole die,
-  has not finished on R4. `make finish` starts from the hold ECO since
-  commit `3f414a5`, so the next full run routes it.
 - Routing (R4S): 6 metal spacing violations on M4, each between the wire
   from the first read-data pin of a field table SRAM and the SRAM stacked
   against it with no gap (field engines 0 and 1 at the north-west, 3 and 2
@@ -106,19 +113,18 @@ Open, each in `signoff/pending` with its figure and cause:
   the cause, a 0.096 um gap between the stacked tables, is in the flow since
   run P11 and passes the floorplan check at placement
   (`runs/p11_table_gap_header_bound.rst`); with it the head's flow routed
-  clean in run R5, not signed off yet. B8's hub M1 violations and M2 shorts
-  are gone in R4.
-- Clock skew: 110.4 ps at SS and 68.7 ps at FF on R4's routed wires (B8:
+  clean in runs R5 and R6 (R6 also after the ECO stage's routing), not
+  checked by sign-off yet. B8's hub M1 violations and M2 shorts are gone in
+  R4.
+- Clock skew: 86.3 ps at SS and 54.4 ps at FF on R6's final layout
+  (`make clock-report`), and earlier 110.4 ps at SS and 68.7 ps at FF on
+  R4's routed wires (B8:
   124.1 and 65.7 ps) against the 60 and 35 ps budget of `doc/plan.rst`; the
   free-running tree alone is within 54.1 ps at SS, and the gated branches
   bring the spread. The same tree read 49.0 ps at SS after its repair on
   placement estimates (run R3); R5's tree on P11's placement reads 75.2 ps
   at SS and 39.6 ps at FF at the same point, with 55 late clock gates left
   without a delay buffer to take out.
-- Slew on one tie net (R5, flow's figures): a tie cell 260 um from its four
-  loads gave 337.7 ps at FF against 320 ps after the threshold ECO. The hold
-  ECO now moves a tie cell that lies over 20 um from its loads (commit
-  `c775248`; on R5 it moves that one); its routing has not run.
 
 Open without a failing check, listed here only:
 
@@ -143,19 +149,18 @@ Open in `signoff/pending` as well:
   and fails on a listed check that passes.
 
 A full sign-off from a clean checkout with an empty build folder (`make
-signoff`) has not been run on the flow of the head, whose floorplan and
-placement (run P11) differ from R4's, so R4S's figures are those of the flow
-of commit `0469742`. Its stages take, on this
-machine: about 30 minutes from synthesis to the tree, 49 for the tree's
-repair and 28 for global routing (R5), 2 h 56 min for detailed routing at 14
-threads (R5; R4 took 4 h 51 min at 12 threads with about 28% more CPU time
-for each pass), 13 for the threshold ECO and 5 for the hold ECO's repair
-(R5), the hold ECO's routing (not yet measured to its end; its first pass
-ran at about half the main routing's pace in R5), the finish stage and views
-(about 20 minutes) and a full sign-off run (3 h 21 min in R4S): about 8 h 30
-min and more in all, longer than one working session here. The build folder keeps each finished stage, and `make` redoes
-only the stages whose inputs' content changed, so R4S ran only the sign-off
-on R4's stages. The figures above name the run they come from.
+signoff`) has not been run on the flow of the head, so R4S's figures are
+those of the flow of commit `0469742` and the earlier RTL. The stages took,
+on this machine in run R6 (8 threads, 14 for routing): 7 minutes of
+synthesis, about 20 from the floorplan to the tree, 97 for the tree's
+repair, 55 for global routing, 1 h 29 min for detailed routing (42.8 GB at
+its peak), about 25 for the threshold ECO with its extraction, 8 for the
+ECO stage's repairs and 55 for their routing (42.6 GB), 4 for the finish
+stage and about 15 for the views; a full sign-off run took 3 h 21 min in
+R4S. That is about 9 h 45 min in all.
+The build folder keeps each finished stage, and `make` redoes only the
+stages whose inputs' content changed. The figures above name the run they
+come from.
 
 ## Tools
 
@@ -172,7 +177,7 @@ Debian packages it uses.
 | `make ci` | The test command: lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database (34 minutes on a clean clone of commit `a2ac796` with an empty HOME, beside a flow run) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | One stage each, into `build/flow/`; a stage is redone when the content of its inputs changes |
 | `make scan`, `make cts`, `make grt`, `make route`, `make swap`, `make finish` | Scan stitching, the clock trees and their repair, global routing, detailed routing (14 threads, at most 17 passes), the threshold ECO on the routed database, and fill, GDS, DEF and netlist from the hold ECO (`FINISH_FROM=6_1_swap` leaves it out) |
-| `make hold` | Hold buffers on the routed database at the endpoints that the threshold ECO leaves, and the routing of the nets that they change, at the main routing's 14 threads (`make finish` starts from it since commit `3f414a5`; its routing needs the machine's memory to itself) |
+| `make hold` | Setup buffers (no resizing) and hold buffers on the routed database at the endpoints that the threshold ECO leaves, and the routing of the nets that they change, at the main routing's 14 threads (`make finish` starts from it since commit `3f414a5`; its routing needs the machine's memory to itself) |
 | `make eco` | Repairs setup, slew and hold on the routed wires with buffers and sizing and routes the changed nets (used by `make finish` only with `FINISH_FROM=6_1_eco`; `FINISH_FROM=6_route` leaves out both ECOs) |
 | `make views` | The hand-off views in `build/views/`: GDS, netlist, scan chains, SDC for each mode, LEF, SPEF and Liberty at SS and FF, pin order, the timing model check and the routed picture |
 | `make signoff` | Rebuilds what is missing, then runs `signoff run signoff/pcl.toml` with every group and both modes and, beside it, the project's own checks (floorplan, IR feed points, clock report, scan shift, four-state reset, views), each logged in `build/flow/logs/own_CHECK.log`; `SIGNOFF_ARGS=--record` records the figures |
@@ -182,7 +187,7 @@ Debian packages it uses.
 | `python3 model/sched_cycle.py --keys 4000 --sweep` | The cycle-level scheduler model and its sizing table |
 
 Make `build/` a link to a folder outside the checkout (for example under
-`/var/cache`) before a long run. A detailed routing run needs up to 39 GB.
+`/var/cache`) before a long run. A detailed routing run needs up to 43 GB.
 
 ## Layout of the repository
 
