@@ -390,7 +390,9 @@ beside this file give the cause and fix of each run that decided something.
      - :doc:`r6_scheduler_sizes`
    * - R6T
      - 467dce2, on R6's build folder
-     - ``signoff run --only corners,parasitics,slack,clocks,electrical``
+     - ``signoff run --only corners,parasitics,slack,clocks,electrical``:
+       slack met (its one failing item the stale pending row), clocks fail
+       on one clock pin's slew (132.7 ps at TT)
      - +2.0 (SS), every corner and mode met
      - 0
      - +14.4 (SS), +10.2 (TT), +4.0 (FF)

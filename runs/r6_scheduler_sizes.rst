@@ -192,12 +192,21 @@ its ``sta.tsv`` tables:
    FAIL  slack        42 of 43 items passed
            fail pending/*: nothing fails under the pending row pcl:slack: remove the row
    PASS  corners      11 of 11 items passed
-   clocks       not finished when this record was written (its audit of
-                func at SS was still running after 45 minutes)
+   FAIL  clocks       14 of 16 items passed, 4631 s
+           fail slew/func/TT: 132.73 ps (at most 60), u_cfg.u_sync_req.meta_reg/CLK; 1 of 19050 pins over
+           fail slew/shift/TT: 132.73 ps (at most 60), u_cfg.u_sync_req.meta_reg/CLK; 1 of 19050 pins over
+   figures: period_ns=0.889 setup_slack_ns=0.001987 hold_slack_ns=0.003992
 
 The only failing item of ``slack`` is the pending row of R4S's hold misses,
 which had nothing left to cover; the row is taken out of
-``signoff/pending``. Not run in R6T: the function and logic groups, routing,
+``signoff/pending``. ``clocks`` fails on one clock pin: the first stage of
+the APB request synchronizer (``u_cfg.u_sync_req.meta_reg``) hangs directly
+on the level-6 branch net ``clknet_6_48__leaf_clk_hub_regs``, which drives
+19 leaf buffers, from 52 um south of that branch's buffer, so its clock pin
+sees 132.7 ps of slew at TT against 60 ps. Why the tree left it on a branch
+net has not been traced; a leaf buffer for that one sink (an ECO on the
+routed database) or the cause in the tree's steps are the fixes to weigh.
+It stands in ``signoff/pending`` as ``pcl:clocks``. Not run in R6T: the function and logic groups, routing,
 antennas, DRC, LVS, power and IR, and the project's own checks; a full
 ``make signoff`` on this build folder is the next step.
 

@@ -79,7 +79,7 @@ them (`tb/`, `tests/cases/`), constraints by mode (`constraints/`), the flow
 from synthesis to GDS with the hand-off views and their model check
 (`flow/`, `Makefile`), the head's layout to GDS with its views (R6), and
 in sign-off's timing groups on it (R6T) setup and hold at every corner in
-both modes, slew and capacitance. On the earlier RTL only: static IR drop
+both modes, slew and capacitance (clock-pin slew fails on one pin). On the earlier RTL only: static IR drop
 (I1, R4S), DRC and LVS (R4S). The integration notes (`doc/integration.rst`)
 were written from run B8 of the earlier RTL and are not yet redone for the
 head; R6's views are in its build folder only, not yet handed off.
@@ -98,14 +98,21 @@ clone of commit `467dce2` with R6's build folder) pass corners, parasitics
 and electrical, and slack in every item but one: setup +2.0 ps at SS, hold
 +14.4 ps at SS, +10.2 ps at TT and +4.0 ps at FF, in both modes, and the one
 failing item is the pending row `pcl:slack` of R4S's hold misses, which had
-nothing left to cover and is taken out. Its `clocks` group had not finished
-when these figures were written, so it is not counted. The tie net's slew of
+nothing left to cover and is taken out. Its `clocks` group fails on one
+clock pin: the first synchronizer stage of the APB request
+(`u_cfg.u_sync_req.meta_reg`) hangs on a branch net of the tree, 52 um from
+its buffer, with 132.7 ps of clock slew at TT against 60 ps (pending row
+`pcl:clocks`); port skew and the rest of the group pass. The tie net's slew of
 R5 is met there too (the ECO stage moved that tie cell on R6 and its net was
 routed again). These are not a full sign-off: routing, DRC, LVS, IR and the
 function and logic groups have not run on R6.
 
 Open, each in `signoff/pending` with its figure and cause:
 
+- Clock-pin slew (R6T): 132.7 ps at TT against 60 ps on one register's
+  clock pin, `u_cfg.u_sync_req.meta_reg`, which hangs on a level-6 branch
+  net of the tree instead of a leaf; the cause in the tree's steps is not
+  traced yet.
 - Routing (R4S): 6 metal spacing violations on M4, each between the wire
   from the first read-data pin of a field table SRAM and the SRAM stacked
   against it with no gap (field engines 0 and 1 at the north-west, 3 and 2
