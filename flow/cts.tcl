@@ -222,6 +222,55 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
   -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_um \
   -repair_clock_nets -dont_use_dummy_load
 
+# Give each register on a branch net a leaf buffer of its own
+# The builder can leave a register that no cluster took on a net that drives
+# further buffers. In run R6 the first stage of the APB request synchronizer
+# hung on such a net 52 um from its buffer and saw 132.7 ps of clock slew at
+# TT against 60 ps, one buffer level earlier than the registers around it.
+set lone_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+        incr buffers
+      } elseif {![$master isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {$driver eq "" || !$buffers || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  foreach iterm $sinks {
+    set name "clk_leaf_buf_$lone_sinks"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+    set leaf_net [odb::dbNet_create $block "${name}_net"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$iterm getInst] getName] moved from branch net [$net getName] to leaf buffer $name"
+    incr lone_sinks
+  }
+}
+puts "cts: $lone_sinks registers on branch nets given a leaf buffer"
+if {$lone_sinks} {
+  detailed_placement
+}
+
 # Balance the clock gates against the registers around them
 source flow/clock_balance.tcl
 

@@ -102,7 +102,7 @@ nothing left to cover and is taken out. Its `clocks` group fails on one
 clock pin: the first synchronizer stage of the APB request
 (`u_cfg.u_sync_req.meta_reg`) hangs on a branch net of the tree, 52 um from
 its buffer, with 132.7 ps of clock slew at TT against 60 ps (pending row
-`pcl:clocks`); port skew and the rest of the group pass. The tie net's slew of
+`pcl:clocks:slew/*/TT`); port skew and the rest of the group pass. The tie net's slew of
 R5 is met there too (the ECO stage moved that tie cell on R6 and its net was
 routed again). These are not a full sign-off: routing, DRC, LVS, IR and the
 function and logic groups have not run on R6.
