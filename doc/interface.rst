@@ -146,8 +146,9 @@ Result link
 Results leave in the order in which their keys were transferred. ``res_valid``
 comes from a register, gated with the core reset. Once it is 1 it stays 1,
 with ``res_data`` stable, until a cycle in which ``res_ready`` is 1. You may
-hold ``res_ready`` low for any time. The block then stops accepting keys once
-its contexts are full, and loses nothing.
+hold ``res_ready`` low for any time. The block then takes 28 keys (24 in its
+contexts, two results in the result buffer and two keys in the key queue),
+stops accepting keys, and loses nothing.
 
 .. list-table:: ``res_data``
    :header-rows: 1
@@ -435,8 +436,8 @@ The completer follows APB4. It starts an access in the setup cycle on
 ``apb_paddr[1:0]`` is ignored, and ``apb_pstrb`` selects the bytes that a write changes. Each write
 is a read-modify-write of one 32-bit word. An access to the core's address
 space is passed to ``clk`` through a request and acknowledge handshake and
-takes at most 8 ``pclk`` cycles from its setup cycle to its completing
-cycle, with ``apb_pready`` low until it completes.
+takes at most 8 ``pclk`` cycles, its setup cycle and its completing cycle
+included, with ``apb_pready`` low until it completes.
 An access to an unmapped address completes in its first access cycle with
 ``apb_pslverr`` set, and changes nothing.
 
@@ -557,8 +558,10 @@ Registers
      - RW, write clears
      - Probes issued to the banks
 
-Unlisted bits read 0 and ignore writes. Counters wrap. Writing a counter with
-any data clears it. Addresses 0x00C and 0x028 to 0x0FF are unmapped.
+Unlisted bits read 0 and ignore writes. Counters wrap. Any write to a counter
+clears all 32 bits, and any write to ``CONTEXTS`` clears the peak, whatever
+``apb_pstrb``. A write to ``IDSTAT`` changes nothing and completes without
+``apb_pslverr``. Addresses 0x00C and 0x028 to 0x0FF are unmapped.
 
 .. list-table:: Protocol entry i
    :header-rows: 1
@@ -594,14 +597,18 @@ Where requests meet
      - The key queue issues no key while the access waits and runs. A key
        issued earlier has read the index before the write and uses the old
        index word. Index word 0 switches atomically.
+   * - Protocol entry write and keys in flight
+     - A key issued before ``apb_pready`` of the write may see the old or the
+       new entry. A key accepted after ``apb_pready`` sees the new one.
    * - Key presented in the cycle in which ``rst_n`` falls
      - ``key_ready`` falls with ``rst_n``, without waiting for an edge, so
        the key is not transferred and the parser still holds it.
    * - APB access overlapping either reset
      - It completes with ``apb_pslverr``, also when the reset falls in its
-       last cycles. A write to a table or register is made in full or not at
-       all, never in part, so a write that completes with ``apb_pslverr``
-       may have been made.
+       last cycles, except an ``IDSTAT`` access that ``rst_n`` alone
+       overlaps, which answers normally. A write to a table or register is
+       made in full or not at all, never in part, so a write that completes
+       with ``apb_pslverr`` may have been made.
    * - APB access while the core is in reset
      - ``IDSTAT`` answers normally. Every other access completes in its first
        access cycle with ``apb_pslverr`` and changes nothing.
@@ -613,7 +620,8 @@ Both resets are asserted asynchronously. Each is brought into both clock
 domains through its own two-flop reset synchronizer, with release synchronous.
 Registers then see the reset on a clock edge, so that every register of a
 domain enters reset on the same edge. Hold a reset low for at least 20 ns,
-four ``pclk`` cycles, with both clocks running.
+four ``pclk`` cycles, with both clocks running. Outside a reset either clock
+may stop, and an access to the core waits while ``clk`` is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -629,15 +637,15 @@ four ``pclk`` cycles, with both clocks running.
        ``rst_n`` rises. Core accesses complete with ``apb_pslverr`` until
        ``IDSTAT`` bit 0 reads 0, which takes up to 4 ``pclk`` cycles after
        ``rst_n`` rises. An access that starts in the first ``pclk`` cycle
-       after ``rst_n`` rises therefore completes with ``apb_pslverr``.
+       after ``rst_n`` rises alone therefore completes with ``apb_pslverr``.
    * - ``presetn``
      - The APB completer and both ends of the handshake are reset, and an
        access in progress completes with ``apb_pslverr``. Keys keep flowing.
-       An access that starts in the first ``pclk`` cycle after ``presetn``
-       rises waits with ``apb_pready`` low until the completer leaves reset,
-       up to 3 cycles, then runs normally. When ``rst_n`` rose with
-       ``presetn``, that access completes with ``apb_pslverr`` if the core is
-       still seen in reset, and runs normally otherwise.
+       An access that starts after ``presetn`` rises but before the completer
+       leaves reset, up to 3 ``pclk`` cycles later, waits with
+       ``apb_pready`` low until it does, then runs normally. When ``rst_n``
+       rose with ``presetn``, that access either completes with
+       ``apb_pslverr`` and changes nothing, or runs normally.
 
 In ``test_mode`` the reset synchronizers are bypassed and both resets act
 directly from their ports.
