@@ -289,6 +289,7 @@ A probe is a kind and a 36-bit key. Stage 1 crosses the label sets.
      - Address-pair label
      - Port-pair label
      - Protocol label
+     - 
 
 Every address pair and every port pair is probed, so a key issues up to 16
 address-pair probes and up to 4 port-pair probes. The result of a stage-1 hit
