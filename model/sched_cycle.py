@@ -54,6 +54,7 @@ class Config:
         self.stage1_keys = 1
         self.stage2_keys = 1
         self.issue_delay = 0
+        self.address_spill = False
         for name, value in changes.items():
             if not hasattr(self, name):
                 raise ValueError(f"no configuration option {name}")
@@ -558,7 +559,8 @@ class Scheduler:
         # Each key in the generator, oldest first, writes its next probes into
         # lanes that have a free level and take no other probe this cycle.
         # Address and final probes go in lane order, and a port-pair probe
-        # waits for the lane of its combination number.
+        # waits for the lane of its combination number. With address_spill,
+        # address probes then take the port-pair lanes left free.
         placed = []
         used = set()
         left = []
@@ -573,7 +575,10 @@ class Scheduler:
                     placed.append((probe.lane, level, probe))
             for group in (0, 2):
                 queue = list(queues[group])
-                for lane in self.cfg.lane_groups()[group]:
+                lanes = list(self.cfg.lane_groups()[group])
+                if group == 0 and self.cfg.address_spill:
+                    lanes += list(self.cfg.lane_groups()[1])
+                for lane in lanes:
                     level = self.free_slot(lane)
                     if queue and lane not in used and level is not None:
                         used.add(lane)
@@ -617,6 +622,18 @@ class Scheduler:
         for entry in ranked:
             if entry[1] not in lane_winner:
                 lane_winner[entry[1]] = entry
+        if self.cfg.address_spill:
+            # An address lane and the port-pair lane beside it issue address
+            # pairs of one class no more than once a cycle, so that each
+            # class's merge still takes one new hit from each lane group
+            address = self.cfg.address_lanes
+            for group in range(PORT_PAIR_LANES):
+                first = lane_winner.get(group)
+                second = lane_winner.get(address + group)
+                if (first and second and second[3].kind == 1
+                        and first[3].slot.index % self.cfg.classes
+                        == second[3].slot.index % self.cfg.classes):
+                    del lane_winner[address + group if first[0] < second[0] else group]
         waiting = sorted(lane_winner.values(), key=lambda entry: entry[0])
         stride = self.port_stride()
         granted = {}
@@ -894,6 +911,64 @@ def print_cases(draws):
               f"{max(row[2] for row in rows):>9}", flush=True)
 
 
+# Attempts at the 12-probe shapes that miss: each row adds to the one above
+
+ATTEMPTS = [
+    ("one key a generator, 4 write ports a stage", {}),
+    ("two keys in each generator", {"stage1_keys": 2, "stage2_keys": 2}),
+    ("the same, 8 write ports a stage", {"stage1_keys": 2, "stage2_keys": 2, "classes": 8}),
+    ("the same, address pairs in spare port-pair lanes",
+     {"stage1_keys": 2, "stage2_keys": 2, "classes": 8, "address_spill": True}),
+    ("the same, out-of-order stage-2 loads",
+     {"stage1_keys": 2, "stage2_keys": 2, "classes": 8, "address_spill": True,
+      "stage2_order": "ready"}),
+    ("the same, any port (full crossbar)",
+     {"stage1_keys": 2, "stage2_keys": 2, "classes": 8, "address_spill": True,
+      "port_reach": "all"}),
+    ("the same, pick over two cycles",
+     {"stage1_keys": 2, "stage2_keys": 2, "classes": 8, "address_spill": True,
+      "port_reach": "all", "issue_delay": 1}),
+]
+
+ATTEMPT_CASES = [
+    ("4+4+4", "shape", ((2, 2), (2, 2), 2, 2)),
+    ("web", "web", None),
+    ("6+2+4", "shape", ((3, 2), (1, 2), 2, 2)),
+    ("4+2+6", "shape", ((2, 2), (2, 1), 3, 2)),
+    ("9+1+2", "shape", ((3, 3), (1, 1), 2, 1)),
+    ("32 flows", "flows", 32),
+    ("36/3 mix", "mix", None),
+]
+
+
+def measure_attempt(job):
+    changes, kind, value, draw = job
+    if kind == "shape":
+        workload = shape_workload(*value)
+    elif kind == "flows":
+        workload = flow_workload(value, draw)
+    elif kind == "web":
+        workload = draw_workload("web_draw", draw)
+    else:
+        workload = workload_mix
+    result = run(Config(**changes), kind, DRAW_KEYS, quiet=True, seed=7919 * draw + 3,
+                 workload=workload)
+    return result["rate"]
+
+
+def print_attempts(draws):
+    jobs = [(changes, kind, value, draw) for _, changes in ATTEMPTS
+            for _, kind, value in ATTEMPT_CASES for draw in range(draws)]
+    print(f"Attempts at the 12-probe shapes, lowest of {draws} draws a case, "
+          f"{DRAW_KEYS} keys a draw (keys/cycle)")
+    results = iter(run_jobs(measure_attempt, jobs))
+    width = max(len(label) for label, _ in ATTEMPTS) + 2
+    print(f"{'point':<{width}}" + "".join(f"{label:>10}" for label, _, _ in ATTEMPT_CASES))
+    for label, _ in ATTEMPTS:
+        lows = [min(next(results) for _ in range(draws)) for _ in ATTEMPT_CASES]
+        print(f"{label:<{width}}" + "".join(f"{low:>10.4f}" for low in lows), flush=True)
+
+
 VARIANTS = [
     ("design point", {}),
     ("out-of-order stage-2 loads", {"stage2_order": "ready"}),
@@ -1001,12 +1076,18 @@ def main():
                         help="print every workload for wider stages, more ports and slots")
     parser.add_argument("--cases", action="store_true",
                         help="print the design review's cases over the table draws")
+    parser.add_argument("--attempts", action="store_true",
+                        help="print the attempts at the 12-probe shapes over the table draws")
     parser.add_argument("--processes", type=int, default=PROCESSES)
     args = parser.parse_args()
     PROCESSES = args.processes
 
     if args.cases:
         print_cases(args.draws)
+        return
+
+    if args.attempts:
+        print_attempts(args.draws)
         return
 
     if args.phases:
