@@ -4,6 +4,7 @@
 import argparse
 import random
 from collections import deque
+from itertools import product
 from multiprocessing import Pool
 
 BANKS = 12
@@ -969,6 +970,83 @@ def print_attempts(draws):
         print(f"{label:<{width}}" + "".join(f"{low:>10.4f}" for low in lows), flush=True)
 
 
+# Every split of 12 probes between address pairs, port pairs and final
+# probes that label counts of up to 4x4 and 2x2 give, and streams whose
+# address or port part repeats from a key within the four recent keys, so
+# that they issue mostly final probes
+
+def twelve_probe_splits():
+    shapes = {}
+    for src, dst, psrc, pdst in product(range(1, 5), range(1, 5), range(3), range(3)):
+        pairs, ports = src * dst, psrc * pdst
+        for addr_hits, port_hits in product(range(pairs + 1), range(ports + 1)):
+            split = (pairs, ports, min(addr_hits, 4) * port_hits)
+            if sum(split) == 12:
+                shapes.setdefault(split, ((src, dst), (psrc, pdst), addr_hits, port_hits))
+    return shapes
+
+
+def joined(address, port):
+    return {"addr": address["addr"], "addr_hits": address["addr_hits"],
+            "port": port["port"], "port_hits": port["port_hits"], "proto": (True, 0x011)}
+
+
+def shared_part_workload(split, draw):
+    rng = random.Random(5000 + draw)
+    if split == (0, 0, 12):
+        addresses = [make_key(rng, (2, 2), (1, 1), 4, 0) for _ in range(3)]
+        ports = [make_key(rng, (1, 1), (2, 2), 0, 3) for _ in range(4)]
+        return lambda r, index: joined(addresses[index % 3], ports[index % 4])
+    if split == (3, 0, 9):
+        ports = [make_key(rng, (1, 1), (2, 2), 0, 3) for _ in range(4)]
+        return lambda r, index: joined(make_key(r, (3, 1), (1, 1), 3, 0), ports[index % 4])
+    if split == (4, 0, 8):
+        ports = [make_key(rng, (1, 1), (1, 2), 0, 2) for _ in range(4)]
+        return lambda r, index: joined(make_key(r, (2, 2), (1, 1), 4, 0), ports[index % 4])
+    addresses = [make_key(rng, (2, 2), (1, 1), 4, 0) for _ in range(4)]
+    return lambda r, index: joined(addresses[index % 4], make_key(r, (1, 1), (2, 2), 0, 2))
+
+
+SHARED_SPLITS = [(0, 0, 12), (3, 0, 9), (4, 0, 8), (0, 4, 8)]
+
+PRESENT = {"stage1_keys": 1, "stage2_keys": 1, "classes": 4, "address_spill": False}
+
+
+def measure_split(job):
+    changes, kind, split, shape, draw = job
+    if kind == "labels":
+        workload = shape_workload(*shape)
+    else:
+        workload = shared_part_workload(split, draw)
+    result = run(Config(**changes), kind, DRAW_KEYS, quiet=True, seed=7919 * draw + 3,
+                 workload=workload)
+    return result["rate"], result["probes_per_key"]
+
+
+def print_splits(draws):
+    cases = [("labels", split, shape) for split, shape in sorted(twelve_probe_splits().items())]
+    cases += [("shared", split, None) for split in SHARED_SPLITS]
+    points = [("one key a generator, 4 write ports", PRESENT), ("design point", {})]
+    jobs = [(changes, kind, split, shape, draw) for _, changes in points
+            for kind, split, shape in cases for draw in range(draws)]
+    print(f"12-probe splits (address pairs + port pairs + final probes), {draws} draws, "
+          f"{DRAW_KEYS} keys a draw, lowest keys/cycle; shared: address or port part "
+          "repeats from the recent keys")
+    results = iter(run_jobs(measure_split, jobs))
+    lows = {}
+    for label, _ in points:
+        for kind, split, _ in cases:
+            rows = [next(results) for _ in range(draws)]
+            lows[(label, kind, split)] = (min(row[0] for row in rows), rows[0][1])
+    print(f"{'split':<16}{'probes':>7}" + "".join(f"{label[:20]:>22}" for label, _ in points))
+    for kind, split, _ in cases:
+        name = "%d+%d+%d" % split + (" shared" if kind == "shared" else "")
+        probes = lows[(points[-1][0], kind, split)][1]
+        print(f"{name:<16}{probes:>7.2f}"
+              + "".join(f"{lows[(label, kind, split)][0]:>22.4f}" for label, _ in points),
+              flush=True)
+
+
 VARIANTS = [
     ("design point", {}),
     ("out-of-order stage-2 loads", {"stage2_order": "ready"}),
@@ -1076,6 +1154,8 @@ def main():
                         help="print every workload for wider stages, more ports and slots")
     parser.add_argument("--cases", action="store_true",
                         help="print the design review's cases over the table draws")
+    parser.add_argument("--splits", action="store_true",
+                        help="print every split of 12 probes over the table draws")
     parser.add_argument("--attempts", action="store_true",
                         help="print the attempts at the 12-probe shapes over the table draws")
     parser.add_argument("--processes", type=int, default=PROCESSES)
@@ -1088,6 +1168,10 @@ def main():
 
     if args.attempts:
         print_attempts(args.draws)
+        return
+
+    if args.splits:
+        print_splits(args.draws)
         return
 
     if args.phases:
