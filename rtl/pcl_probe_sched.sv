@@ -172,46 +172,48 @@ module pcl_probe_sched #(
   assign push_port_owner = whole_match ? whole_port_owner : (port_match ? port_owner : new_slot);
 
   // Choose a free key slot whose write-port class has no stage-1 probe left
-  logic [SLOTS-1:0] slot_vacant;
-  logic [3:0]       class_busy1;
-  logic [3:0]       class_busy2;
-  logic             gen1_pending;
-  logic             gen1_finishing;
-  logic [1:0]       gen1_class;
-  logic             slot_found;
+  localparam int CLASSES = 8;
+
+  logic [SLOTS-1:0]   slot_vacant;
+  logic [CLASSES-1:0] class_busy1;
+  logic [CLASSES-1:0] class_busy2;
+  logic               gen1_pending;
+  logic               gen1_finishing;
+  logic [2:0]         gen1_class;
+  logic               slot_found;
 
   // The lowest vacant slot of each class and their order come from registers
   // alone, so that the class checks, which start at the pool's valid bits,
-  // only choose among four candidates.
-  logic [3:0] class_vacant;
-  logic [3:0] class_first [4];
-  logic       class_before [4][4];
-  logic [3:0] class_ok;
-  logic [3:0] class_pick;
+  // only choose among eight candidates.
+  logic [CLASSES-1:0] class_vacant;
+  logic [3:0]         class_first [CLASSES];
+  logic               class_before [CLASSES][CLASSES];
+  logic [CLASSES-1:0] class_ok;
+  logic [CLASSES-1:0] class_pick;
 
-  for (genvar c = 0; c < 4; c++) begin : g_class
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
     always_comb begin
       class_vacant[c] = 1'b0;
       class_first[c] = 4'(c);
-      for (int u = SLOTS / 4 - 1; u >= 0; u--) begin
-        if (slot_vacant[4*u + c]) begin
+      for (int u = SLOTS / CLASSES - 1; u >= 0; u--) begin
+        if (slot_vacant[CLASSES*u + c]) begin
           class_vacant[c] = 1'b1;
-          class_first[c] = 4'(4*u + c);
+          class_first[c] = 4'(CLASSES*u + c);
         end
       end
     end
 
-    for (genvar d = 0; d < 4; d++) begin : g_order
+    for (genvar d = 0; d < CLASSES; d++) begin : g_order
       assign class_before[c][d] = class_first[c] < class_first[d];
     end
 
-    assign class_ok[c] = class_vacant[c] & ~class_busy1[c] & ~(gen1_pending & gen1_class == 2'(c));
+    assign class_ok[c] = class_vacant[c] & ~class_busy1[c] & ~(gen1_pending & gen1_class == 3'(c));
   end
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CLASSES; c++) begin
       class_pick[c] = class_ok[c];
-      for (int d = 0; d < 4; d++) begin
+      for (int d = 0; d < CLASSES; d++) begin
         if (d != c && class_ok[d] && class_before[d][c]) begin
           class_pick[c] = 1'b0;
         end
@@ -223,7 +225,7 @@ module pcl_probe_sched #(
 
   always_comb begin
     new_slot = '0;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CLASSES; c++) begin
       new_slot = new_slot | (class_first[c] & {4{class_pick[c]}});
     end
   end
@@ -232,10 +234,10 @@ module pcl_probe_sched #(
   always_ff @(posedge clk) begin
     if (!rst && slot_found) begin
       for (int s = 0; s < SLOTS; s++) begin
-        assert (!(4'(s) < new_slot && slot_vacant[s] && class_ok[s % 4]))
+        assert (!(4'(s) < new_slot && slot_vacant[s] && class_ok[s % CLASSES]))
           else $error("slot %0d chosen over the lower slot %0d", new_slot, s);
       end
-      assert (slot_vacant[new_slot] && class_ok[new_slot[1:0]])
+      assert (slot_vacant[new_slot] && class_ok[new_slot[2:0]])
         else $error("slot %0d chosen but not free", new_slot);
     end
   end
@@ -380,15 +382,15 @@ module pcl_probe_sched #(
   logic [4:0]  load2_total;
   logic        gen2_pending;
   logic        gen2_finishing;
-  logic [1:0]  gen2_class;
+  logic [2:0]  gen2_class;
   logic [3:0]  gen2_free;
   logic [3:0]  gen2_emit;
   logic [55:0] gen2_entry [4];
 
   assign load2 = (order_count != '0) & head_stage1_done
                & (~gen2_pending | gen2_finishing)
-               & ~class_busy2[order_head[1:0]]
-               & ~(gen2_pending & gen2_class == order_head[1:0]);
+               & ~class_busy2[order_head[2:0]]
+               & ~(gen2_pending & gen2_class == order_head[2:0]);
 
   pcl_sched_gen2 u_gen2 (
     .clk             (clk),

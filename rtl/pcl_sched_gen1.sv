@@ -23,7 +23,7 @@ module pcl_sched_gen1 (
 
   output logic         pending,
   output logic         finishing,
-  output logic [1:0]   slot_class
+  output logic [2:0]   slot_class
 );
 
   logic [3:0]  slot;
@@ -217,7 +217,7 @@ module pcl_sched_gen1 (
     end
   end
 
-  assign slot_class = slot[1:0];
+  assign slot_class = slot[2:0];
   assign pending = (address_left != '0) | (port_left != '0);
   assign finishing = (address_left <= 5'(address_free)) & ((port_left & ~lane_free[7:4]) == '0);
 

@@ -20,7 +20,7 @@ module pcl_sched_gen2 (
 
   output logic         pending,
   output logic         finishing,
-  output logic [1:0]   slot_class
+  output logic [2:0]   slot_class
 );
 
   logic [3:0]  slot;
@@ -201,7 +201,7 @@ module pcl_sched_gen2 (
     end
   end
 
-  assign slot_class = slot[1:0];
+  assign slot_class = slot[2:0];
   assign pending = left != '0;
   assign finishing = left <= 5'(free_count);
 

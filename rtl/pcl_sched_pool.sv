@@ -7,8 +7,8 @@ module pcl_sched_pool (
   input  logic [11:0]  insert_request,
   input  logic [55:0]  insert_entry [12],
   output logic [11:0]  lane_free,
-  output logic [3:0]   class_busy1,
-  output logic [3:0]   class_busy2,
+  output logic [7:0]   class_busy1,
+  output logic [7:0]   class_busy2,
 
   input  logic [11:0]  bank_block,
 
@@ -34,7 +34,7 @@ module pcl_sched_pool (
 
   logic [ENTRIES-1:0] valid;
   logic [55:0]        entry [ENTRIES];
-  logic [3:0]         entry_class [ENTRIES];
+  logic [7:0]         entry_class [ENTRIES];
   logic [ENTRIES-1:0] insert;
   logic [ENTRIES-1:0] taken;
   logic               earlier [ENTRIES][ENTRIES];
@@ -86,7 +86,7 @@ module pcl_sched_pool (
     );
 
     logic [55:0] stored;
-    logic [3:0]  class_stored;
+    logic [7:0]  class_stored;
 
     // Keep the write-port class one-hot as well, so that the class flags,
     // which start the admission path, need no decode
@@ -96,7 +96,7 @@ module pcl_sched_pool (
         class_stored <= '0;
       end else begin
         stored <= insert_entry[e/LEVELS];
-        class_stored <= 4'(1) << insert_entry[e/LEVELS][5:4];
+        class_stored <= 8'(1) << insert_entry[e/LEVELS][6:4];
       end
     end
 
@@ -365,9 +365,9 @@ module pcl_sched_pool (
     class_busy2 = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (stage2(e)) begin
-        class_busy2 = class_busy2 | (entry_class[e] & {4{valid[e]}});
+        class_busy2 = class_busy2 | (entry_class[e] & {8{valid[e]}});
       end else begin
-        class_busy1 = class_busy1 | (entry_class[e] & {4{valid[e]}});
+        class_busy1 = class_busy1 | (entry_class[e] & {8{valid[e]}});
       end
     end
   end
@@ -391,7 +391,7 @@ module pcl_sched_pool (
       assert ((taken & ~valid) == '0)
         else $error("probe taken from an empty entry");
       for (int e = 0; e < ENTRIES; e++) begin
-        assert (!valid[e] || entry_class[e] == 4'(1) << slot[e][1:0])
+        assert (!valid[e] || entry_class[e] == 8'(1) << slot[e][2:0])
           else $error("class of entry %0d does not match its slot %0d", e, slot[e]);
       end
       for (int l = 0; l < 12; l++) begin

@@ -140,19 +140,21 @@ module pcl_sched_slots #(
     return (a[11:0] > b[11:0]) || (a[11:0] == b[11:0] && a[25:12] < b[25:12]);
   endfunction
 
-  logic        final_any [4];
-  logic [3:0]  final_slot [4];
-  logic        final_hit [4];
-  logic [25:0] final_best [4];
+  localparam int CLASSES = 8;
 
-  for (genvar c = 0; c < 4; c++) begin : g_final_class
+  logic        final_any [CLASSES];
+  logic [3:0]  final_slot [CLASSES];
+  logic        final_hit [CLASSES];
+  logic [25:0] final_best [CLASSES];
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_final_class
     logic [3:0]  member;
     logic [3:0]  hit;
     logic [25:0] value [4];
     logic [3:0]  wins;
 
     for (genvar r = 0; r < 4; r++) begin : g_member
-      assign member[r] = lane_valid[8 + r] & lane_slot[8 + r][1:0] == 2'(c);
+      assign member[r] = lane_valid[8 + r] & lane_slot[8 + r][2:0] == 3'(c);
       assign hit[r] = member[r] & lane_data[8 + r][28];
       assign value[r] = {lane_data[8 + r][25:12], lane_data[8 + r][11:0]};
     end
@@ -201,10 +203,10 @@ module pcl_sched_slots #(
   logic [11:0] held_label [12];
   logic [11:0] held_priority [12];
   logic [3:0]  held_comb [12];
-  logic        held_final_any [4];
-  logic [3:0]  held_final_slot [4];
-  logic        held_final_hit [4];
-  logic [25:0] held_final_best [4];
+  logic        held_final_any [CLASSES];
+  logic [3:0]  held_final_slot [CLASSES];
+  logic        held_final_hit [CLASSES];
+  logic [25:0] held_final_best [CLASSES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -216,7 +218,7 @@ module pcl_sched_slots #(
         held_priority[l] <= '0;
         held_comb[l] <= '0;
       end
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < CLASSES; c++) begin
         held_final_any[c] <= 1'b0;
         held_final_slot[c] <= '0;
         held_final_hit[c] <= 1'b0;
@@ -231,7 +233,7 @@ module pcl_sched_slots #(
         held_priority[l] <= lane_data[l][11:0];
         held_comb[l] <= lane_comb[l];
       end
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < CLASSES; c++) begin
         held_final_any[c] <= final_any[c];
         held_final_slot[c] <= final_slot[c];
         held_final_hit[c] <= final_hit[c];
@@ -280,13 +282,13 @@ module pcl_sched_slots #(
   end
 
   // Merge address-pair hits, one key slot per class and cycle
-  logic         merge_write [4];
-  logic [3:0]   merge_slot [4];
-  logic [111:0] merge_top [4];
-  logic [2:0]   merge_kept [4];
-  logic         merge_over [4];
+  logic         merge_write [CLASSES];
+  logic [3:0]   merge_slot [CLASSES];
+  logic [111:0] merge_top [CLASSES];
+  logic [2:0]   merge_kept [CLASSES];
+  logic         merge_over [CLASSES];
 
-  for (genvar c = 0; c < 4; c++) begin : g_merge
+  for (genvar c = 0; c < CLASSES; c++) begin : g_merge
     logic [27:0] incoming [4];
 
     for (genvar r = 0; r < 4; r++) begin : g_incoming
@@ -296,13 +298,13 @@ module pcl_sched_slots #(
     // Find the class's hits among the arriving lanes, and the class's slot
     // among the lanes that arrive at the next edge
     logic [3:0] arriving_hit;
-    logic [1:0] arriving_hit_upper;
+    logic       arriving_hit_upper;
     logic [3:0] ahead;
-    logic [1:0] ahead_upper;
+    logic       ahead_upper;
 
     for (genvar r = 0; r < 4; r++) begin : g_arriving
-      assign arriving_hit[r] = lane_valid[r] & lane_data[r][28] & lane_slot[r][1:0] == 2'(c);
-      assign ahead[r] = ahead_valid[r] & ahead_slot[r][1:0] == 2'(c);
+      assign arriving_hit[r] = lane_valid[r] & lane_data[r][28] & lane_slot[r][2:0] == 3'(c);
+      assign ahead[r] = ahead_valid[r] & ahead_slot[r][2:0] == 3'(c);
     end
 
     always_comb begin
@@ -310,10 +312,10 @@ module pcl_sched_slots #(
       ahead_upper = '0;
       for (int r = 0; r < 4; r++) begin
         if (arriving_hit[r]) begin
-          arriving_hit_upper = lane_slot[r][3:2];
+          arriving_hit_upper = lane_slot[r][3];
         end
         if (ahead[r]) begin
-          ahead_upper = ahead_slot[r][3:2];
+          ahead_upper = ahead_slot[r][3];
         end
       end
     end
@@ -321,8 +323,8 @@ module pcl_sched_slots #(
     // Register the merge's members and slot, the slot to read and whether
     // the merge writes it, so that all of them start from flip-flops
     logic [3:0] member;
-    logic [1:0] upper;
-    logic [1:0] read_upper;
+    logic       upper;
+    logic       read_upper;
     logic       forward;
 
     always_ff @(posedge clk) begin
@@ -340,7 +342,7 @@ module pcl_sched_slots #(
     end
 
     assign merge_write[c] = |member;
-    assign merge_slot[c] = {upper, 2'(c)};
+    assign merge_slot[c] = {upper, 3'(c)};
 
     // Read the class's slot one cycle ahead, and take the merge of this
     // cycle instead when it writes the same slot
@@ -351,9 +353,9 @@ module pcl_sched_slots #(
     logic [2:0]   old_kept;
     logic         old_over;
 
-    assign read_top = top[{read_upper, 2'(c)}];
-    assign read_kept = kept[{read_upper, 2'(c)}];
-    assign read_over = over[{read_upper, 2'(c)}];
+    assign read_top = top[{read_upper, 3'(c)}];
+    assign read_kept = kept[{read_upper, 3'(c)}];
+    assign read_over = over[{read_upper, 3'(c)}];
 
     // Compare the arriving entries with the pairs that the next merge reads
     // A forwarded merge is built from this merge's old and held entries, so
@@ -408,13 +410,13 @@ module pcl_sched_slots #(
 
     // Check the registered read against the lanes as they arrive, and that
     // every kept position takes exactly one entry
-    logic [1:0] arriving_upper;
+    logic arriving_upper;
 
     always_comb begin
       arriving_upper = '0;
       for (int r = 0; r < 4; r++) begin
-        if (lane_valid[r] && lane_slot[r][1:0] == 2'(c)) begin
-          arriving_upper = lane_slot[r][3:2];
+        if (lane_valid[r] && lane_slot[r][2:0] == 3'(c)) begin
+          arriving_upper = lane_slot[r][3];
         end
       end
     end
@@ -436,13 +438,13 @@ module pcl_sched_slots #(
 
   // Update the best final hit, one key slot per class and cycle. The slot's
   // best is read a cycle ahead like the kept pairs.
-  logic        best_write [4];
-  logic [25:0] best_value [4];
+  logic        best_write [CLASSES];
+  logic [25:0] best_value [CLASSES];
 
-  for (genvar c = 0; c < 4; c++) begin : g_best
+  for (genvar c = 0; c < CLASSES; c++) begin : g_best
     logic [3:0]  ahead;
-    logic [1:0]  ahead_upper;
-    logic [1:0]  read_upper;
+    logic        ahead_upper;
+    logic        read_upper;
     logic        same_slot;
     logic        read_hit;
     logic [25:0] read_best;
@@ -452,14 +454,14 @@ module pcl_sched_slots #(
 
     // Find the slot of the class's final returns at the next edge
     for (genvar r = 0; r < 4; r++) begin : g_ahead
-      assign ahead[r] = ahead_valid[8 + r] & ahead_slot[8 + r][1:0] == 2'(c);
+      assign ahead[r] = ahead_valid[8 + r] & ahead_slot[8 + r][2:0] == 3'(c);
     end
 
     always_comb begin
       ahead_upper = '0;
       for (int r = 0; r < 4; r++) begin
         if (ahead[r]) begin
-          ahead_upper = ahead_slot[8 + r][3:2];
+          ahead_upper = ahead_slot[8 + r][3];
         end
       end
     end
@@ -470,12 +472,12 @@ module pcl_sched_slots #(
         same_slot <= 1'b1;
       end else begin
         read_upper <= ahead_upper;
-        same_slot <= final_slot[c][3:2] == ahead_upper;
+        same_slot <= final_slot[c][3] == ahead_upper;
       end
     end
 
-    assign read_hit = best_hit[{read_upper, 2'(c)}];
-    assign read_best = {best_rule[{read_upper, 2'(c)}], best_priority[{read_upper, 2'(c)}]};
+    assign read_hit = best_hit[{read_upper, 3'(c)}];
+    assign read_best = {best_rule[{read_upper, 3'(c)}], best_priority[{read_upper, 3'(c)}]};
 
     assign forward = best_write[c] & same_slot;
 
@@ -491,9 +493,9 @@ module pcl_sched_slots #(
 
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (read_upper == final_slot[c][3:2])
+        assert (read_upper == final_slot[c][3])
           else $error("class %0d reads best hit of slot group %0d, returns are for %0d", c,
-                      read_upper, final_slot[c][3:2]);
+                      read_upper, final_slot[c][3]);
       end
     end
 
@@ -576,7 +578,7 @@ module pcl_sched_slots #(
 
   // Update each slot
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    localparam int C = s % 4;
+    localparam int C = s % CLASSES;
 
     logic       take;
     logic [3:0] count1;
@@ -738,14 +740,14 @@ module pcl_sched_slots #(
       end
       for (int l = 0; l < 4; l++) begin
         for (int m = 0; m < 4; m++) begin
-          if (held_valid[l] && held_valid[m] && held_slot[l][1:0] == held_slot[m][1:0]) begin
+          if (held_valid[l] && held_valid[m] && held_slot[l][2:0] == held_slot[m][2:0]) begin
             assert (held_slot[l] == held_slot[m])
-              else $error("address returns of two slots share write port %0d", held_slot[l][1:0]);
+              else $error("address returns of two slots share write port %0d", held_slot[l][2:0]);
           end
           if (held_valid[8 + l] && held_valid[8 + m]
-              && held_slot[8 + l][1:0] == held_slot[8 + m][1:0]) begin
+              && held_slot[8 + l][2:0] == held_slot[8 + m][2:0]) begin
             assert (held_slot[8 + l] == held_slot[8 + m])
-              else $error("final returns of two slots share write port %0d", held_slot[8 + l][1:0]);
+              else $error("final returns of two slots share write port %0d", held_slot[8 + l][2:0]);
           end
         end
       end
