@@ -177,9 +177,8 @@ module pcl_probe_sched #(
   logic [SLOTS-1:0]   slot_vacant;
   logic [CLASSES-1:0] class_busy1;
   logic [CLASSES-1:0] class_busy2;
-  logic               gen1_pending;
-  logic               gen1_finishing;
-  logic [2:0]         gen1_class;
+  logic               gen1_room;
+  logic [CLASSES-1:0] gen1_held;
   logic               slot_found;
 
   // The lowest vacant slot of each class and their order come from registers
@@ -207,7 +206,7 @@ module pcl_probe_sched #(
       assign class_before[c][d] = class_first[c] < class_first[d];
     end
 
-    assign class_ok[c] = class_vacant[c] & ~class_busy1[c] & ~(gen1_pending & gen1_class == 3'(c));
+    assign class_ok[c] = class_vacant[c] & ~class_busy1[c] & ~gen1_held[c];
   end
 
   always_comb begin
@@ -242,14 +241,14 @@ module pcl_probe_sched #(
     end
   end
 
-  // Admit a follower at once, any other key with a slot and a free generator
+  // Admit a follower at once, any other key with a slot and room in the generator
   logic own_addr;
   logic own_port;
   logic [4:0] stage1_total;
 
   logic admit_slot;
 
-  assign admit = head_valid & (whole_match | (slot_found & (~gen1_pending | gen1_finishing)));
+  assign admit = head_valid & (whole_match | (slot_found & gen1_room));
   assign admit_slot = admit & ~whole_match;
   assign own_addr = ~addr_match;
   assign own_port = ~port_match;
@@ -288,9 +287,8 @@ module pcl_probe_sched #(
     .lane_free           (gen1_free),
     .emit                (gen1_emit),
     .emit_entry          (gen1_entry),
-    .pending             (gen1_pending),
-    .finishing           (gen1_finishing),
-    .slot_class          (gen1_class)
+    .room                (gen1_room),
+    .class_held          (gen1_held)
   );
 
   // Keep slots in admission order for the stage-2 loads
@@ -380,17 +378,16 @@ module pcl_probe_sched #(
   logic [3:0]  head_port_mask;
   logic [12:0] head_proto;
   logic [4:0]  load2_total;
-  logic        gen2_pending;
-  logic        gen2_finishing;
-  logic [2:0]  gen2_class;
+  logic        gen2_room;
+  logic [7:0]  gen2_held;
   logic [3:0]  gen2_free;
   logic [3:0]  gen2_emit;
   logic [55:0] gen2_entry [4];
 
   assign load2 = (order_count != '0) & head_stage1_done
-               & (~gen2_pending | gen2_finishing)
+               & gen2_room
                & ~class_busy2[order_head[2:0]]
-               & ~(gen2_pending & gen2_class == order_head[2:0]);
+               & ~gen2_held[order_head[2:0]];
 
   pcl_sched_gen2 u_gen2 (
     .clk             (clk),
@@ -408,9 +405,8 @@ module pcl_probe_sched #(
     .lane_free       (gen2_free),
     .emit            (gen2_emit),
     .emit_entry      (gen2_entry),
-    .pending         (gen2_pending),
-    .finishing       (gen2_finishing),
-    .slot_class      (gen2_class)
+    .room            (gen2_room),
+    .class_held      (gen2_held)
   );
 
   // Candidate pool and ports

@@ -21,22 +21,28 @@ module pcl_sched_gen1 (
   output logic [7:0]   emit,
   output logic [55:0]  emit_entry [8],
 
-  output logic         pending,
-  output logic         finishing,
-  output logic [2:0]   slot_class
+  output logic         room,
+  output logic [7:0]   class_held
 );
 
-  logic [3:0]  slot;
-  logic [47:0] src;
-  logic [47:0] dst;
-  logic [2:0]  dst_count;
-  logic [23:0] port_src;
-  logic [23:0] port_dst;
-  logic [23:0] src_hash [4];
-  logic [23:0] dst_hash [4];
-  logic [4:0]  address_left;
-  logic [3:0]  address_next;
-  logic [3:0]  port_left;
+  // Key 0 is the older key and places its probes first. Key 1, the younger,
+  // takes the lanes that key 0 leaves free.
+  logic [3:0]  slot [2];
+  logic [47:0] src [2];
+  logic [47:0] dst [2];
+  logic [2:0]  dst_count [2];
+  logic [23:0] port_src [2];
+  logic [23:0] port_dst [2];
+  logic [23:0] src_hash [2][4];
+  logic [23:0] dst_hash [2][4];
+  logic [4:0]  address_left [2];
+  logic [3:0]  address_next [2];
+  logic [3:0]  port_left [2];
+  logic [1:0]  pending;
+  logic [1:0]  stay;
+  logic        move;
+  logic        load_older;
+  logic        load_younger;
 
   // Hash each address label on its own as the key is loaded. The hash is
   // linear, so a pair's hash is the XOR of its two label hashes, and the
@@ -58,40 +64,83 @@ module pcl_sched_gen1 (
     );
   end
 
-  // Hold the key's labels, clocked only on a load
-  logic key_clk;
+  // Hold the older key's labels, clocked on a load or when the younger
+  // key moves up
+  logic older_clk;
 
-  pcl_clock_gate u_gate (
+  pcl_clock_gate u_older_gate (
     .clk     (clk),
-    .enable  (load),
+    .enable  (load_older | move),
     .rst     (rst),
     .scan_en (scan_en),
-    .gclk    (key_clk)
+    .gclk    (older_clk)
   );
 
-  always_ff @(posedge key_clk) begin
+  always_ff @(posedge older_clk) begin
     if (rst) begin
-      src <= '0;
-      dst <= '0;
-      dst_count <= '0;
-      port_src <= '0;
-      port_dst <= '0;
-      slot <= '0;
+      src[0] <= '0;
+      dst[0] <= '0;
+      dst_count[0] <= '0;
+      port_src[0] <= '0;
+      port_dst[0] <= '0;
+      slot[0] <= '0;
       for (int k = 0; k < 4; k++) begin
-        src_hash[k] <= '0;
-        dst_hash[k] <= '0;
+        src_hash[0][k] <= '0;
+        dst_hash[0][k] <= '0;
+      end
+    end else if (move) begin
+      src[0] <= src[1];
+      dst[0] <= dst[1];
+      dst_count[0] <= dst_count[1];
+      port_src[0] <= port_src[1];
+      port_dst[0] <= port_dst[1];
+      slot[0] <= slot[1];
+      src_hash[0] <= src_hash[1];
+      dst_hash[0] <= dst_hash[1];
+    end else begin
+      src[0] <= load_src;
+      dst[0] <= load_dst;
+      dst_count[0] <= load_dst_count;
+      port_src[0] <= load_port_src;
+      port_dst[0] <= load_port_dst;
+      slot[0] <= load_slot;
+      src_hash[0] <= load_src_hash;
+      dst_hash[0] <= load_dst_hash;
+    end
+  end
+
+  // Hold the younger key's labels, clocked only on a load
+  logic younger_clk;
+
+  pcl_clock_gate u_younger_gate (
+    .clk     (clk),
+    .enable  (load_younger),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (younger_clk)
+  );
+
+  always_ff @(posedge younger_clk) begin
+    if (rst) begin
+      src[1] <= '0;
+      dst[1] <= '0;
+      dst_count[1] <= '0;
+      port_src[1] <= '0;
+      port_dst[1] <= '0;
+      slot[1] <= '0;
+      for (int k = 0; k < 4; k++) begin
+        src_hash[1][k] <= '0;
+        dst_hash[1][k] <= '0;
       end
     end else begin
-      src <= load_src;
-      dst <= load_dst;
-      dst_count <= load_dst_count;
-      port_src <= load_port_src;
-      port_dst <= load_port_dst;
-      slot <= load_slot;
-      for (int k = 0; k < 4; k++) begin
-        src_hash[k] <= load_src_hash[k];
-        dst_hash[k] <= load_dst_hash[k];
-      end
+      src[1] <= load_src;
+      dst[1] <= load_dst;
+      dst_count[1] <= load_dst_count;
+      port_src[1] <= load_port_src;
+      port_dst[1] <= load_port_dst;
+      slot[1] <= load_slot;
+      src_hash[1] <= load_src_hash;
+      dst_hash[1] <= load_dst_hash;
     end
   end
 
@@ -126,24 +175,34 @@ module pcl_sched_gen1 (
   endfunction
 
   // Build the next four address-pair probes from registers alone
+  // The older key's remaining count is a register, so the choice of key for
+  // each of the four probes is known at the edge and the free lanes only
+  // select among them by rank, as for a single key.
   logic [55:0] upcoming [4];
 
-  for (genvar k = 0; k < 4; k++) begin : g_upcoming
+  for (genvar j = 0; j < 4; j++) begin : g_upcoming
+    logic        younger;
     logic [3:0]  index;
     logic [3:0]  pair;
     logic [23:0] hash;
+    logic [11:0] src_label;
+    logic [11:0] dst_label;
 
-    assign index = address_next + 4'(k);
-    assign pair = pair_of(index, dst_count);
-    assign hash = src_hash[pair[3:2]] ^ dst_hash[pair[1:0]];
-    assign upcoming[k] = {src[12*pair[3:2] +: 12], dst[12*pair[1:0] +: 12], 12'h000,
-                          hash[23:16], bank_of(hash[15:0]), slot, pair};
+    assign younger = address_left[0] <= 5'(j);
+    assign index = younger ? address_next[1] + 4'(j) - address_left[0][3:0] : address_next[0] + 4'(j);
+    assign pair = pair_of(index, dst_count[younger]);
+    assign src_label = src[younger][12*pair[3:2] +: 12];
+    assign dst_label = dst[younger][12*pair[1:0] +: 12];
+    assign hash = src_hash[younger][pair[3:2]] ^ dst_hash[younger][pair[1:0]];
+    assign upcoming[j] = {src_label, dst_label, 12'h000,
+                          hash[23:16], bank_of(hash[15:0]), slot[younger], pair};
   end
 
   // Place them in the free address lanes, in lane order
   logic [2:0] rank [4];
   logic [2:0] address_free;
   logic [2:0] address_emitted;
+  logic [5:0] address_total;
 
   always_comb begin
     address_free = '0;
@@ -153,8 +212,10 @@ module pcl_sched_gen1 (
     end
   end
 
+  assign address_total = 6'(address_left[0]) + 6'(address_left[1]);
+
   for (genvar r = 0; r < 4; r++) begin : g_address
-    assign emit[r] = lane_free[r] & (5'(rank[r]) < address_left);
+    assign emit[r] = lane_free[r] & (6'(rank[r]) < address_total);
 
     always_comb begin
       emit_entry[r] = upcoming[0];
@@ -173,13 +234,20 @@ module pcl_sched_gen1 (
     end
   end
 
-  // Place port pairs in the lane of their combination number
+  // Place port pairs in the lane of their combination number, the older
+  // key's first
+  logic [3:0] port_taken [2];
+
   for (genvar k = 0; k < 4; k++) begin : g_port
+    logic        younger;
     logic [35:0] key;
     logic [23:0] hash;
 
-    assign emit[4 + k] = lane_free[4 + k] & port_left[k];
-    assign key = {port_src[12*(k/2) +: 12], port_dst[12*(k%2) +: 12], 12'h000};
+    assign younger = ~port_left[0][k];
+    assign port_taken[0][k] = lane_free[4 + k] & port_left[0][k];
+    assign port_taken[1][k] = lane_free[4 + k] & ~port_left[0][k] & port_left[1][k];
+    assign emit[4 + k] = port_taken[0][k] | port_taken[1][k];
+    assign key = {port_src[younger][12*(k/2) +: 12], port_dst[younger][12*(k%2) +: 12], 12'h000};
 
     pcl_sched_hash u_hash (
       .kind  (2'b10),
@@ -187,11 +255,36 @@ module pcl_sched_gen1 (
       .value (hash)
     );
 
-    assign emit_entry[4 + k] = {key, hash[23:16], bank_of(hash[15:0]), slot, 4'(k)};
+    assign emit_entry[4 + k] = {key, hash[23:16], bank_of(hash[15:0]), slot[younger], 4'(k)};
   end
 
-  // Track what is left of the key
+  // Find which keys still have probes after this cycle
+  logic [4:0] older_emitted;
+  logic [4:0] younger_emitted;
+  logic [1:0] finishing;
+
+  assign older_emitted = (address_left[0] < 5'(address_emitted)) ? address_left[0] : 5'(address_emitted);
+  assign younger_emitted = 5'(address_emitted) - older_emitted;
+
+  assign pending[0] = (address_left[0] != '0) | (port_left[0] != '0);
+  assign pending[1] = (address_left[1] != '0) | (port_left[1] != '0);
+  assign finishing[0] = (address_left[0] <= 5'(address_free)) & (port_left[0] & ~port_taken[0]) == '0;
+  assign finishing[1] = ((address_left[1] == '0) | (address_total <= 6'(address_free)))
+                      & (port_left[1] & ~port_taken[1]) == '0;
+  assign stay = pending & ~finishing;
+
+  // Load into the older place when neither key stays, else into the younger
+  // place, and move the younger key up when the older one leaves
+  assign room = ~&stay;
+  assign move = ~stay[0] & stay[1];
+  assign load_older = load & ~stay[0] & ~stay[1];
+  assign load_younger = load & (stay[0] | stay[1]);
+
+  // Track what is left of each key
+  logic [4:0] load_address_left;
   logic [3:0] port_need;
+
+  assign load_address_left = load_own_addr ? 5'(load_src_count * load_dst_count) : 5'd0;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -203,22 +296,54 @@ module pcl_sched_gen1 (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      address_left <= '0;
-      address_next <= '0;
-      port_left <= '0;
-    end else if (load) begin
-      address_left <= load_own_addr ? 5'(load_src_count * load_dst_count) : 5'd0;
-      address_next <= '0;
-      port_left <= port_need;
+      for (int i = 0; i < 2; i++) begin
+        address_left[i] <= '0;
+        address_next[i] <= '0;
+        port_left[i] <= '0;
+      end
     end else begin
-      address_left <= address_left - 5'(address_emitted);
-      address_next <= address_next + 4'(address_emitted);
-      port_left <= port_left & ~emit[7:4];
+      if (load_older) begin
+        address_left[0] <= load_address_left;
+        address_next[0] <= '0;
+        port_left[0] <= port_need;
+      end else if (move) begin
+        address_left[0] <= address_left[1] - younger_emitted;
+        address_next[0] <= address_next[1] + 4'(younger_emitted);
+        port_left[0] <= port_left[1] & ~port_taken[1];
+      end else begin
+        address_left[0] <= address_left[0] - older_emitted;
+        address_next[0] <= address_next[0] + 4'(older_emitted);
+        port_left[0] <= port_left[0] & ~port_taken[0];
+      end
+
+      if (load_younger) begin
+        address_left[1] <= load_address_left;
+        address_next[1] <= '0;
+        port_left[1] <= port_need;
+      end else if (move) begin
+        address_left[1] <= '0;
+        port_left[1] <= '0;
+      end else begin
+        address_left[1] <= address_left[1] - younger_emitted;
+        address_next[1] <= address_next[1] + 4'(younger_emitted);
+        port_left[1] <= port_left[1] & ~port_taken[1];
+      end
     end
   end
 
-  assign slot_class = slot[2:0];
-  assign pending = (address_left != '0) | (port_left != '0);
-  assign finishing = (address_left <= 5'(address_free)) & ((port_left & ~lane_free[7:4]) == '0);
+  // Report the write-port classes of the keys held
+  assign class_held = ({7'h00, pending[0]} << slot[0][2:0]) | ({7'h00, pending[1]} << slot[1][2:0]);
+
+  // Check that a load finds room and that the two keys differ in class
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(load && !room))
+        else $error("stage-1 generator loaded with two keys left in it");
+      assert (!(pending[0] && pending[1] && slot[0][2:0] == slot[1][2:0]))
+        else $error("stage-1 generator holds two keys of class %0d", slot[0][2:0]);
+      assert (pending[0] || !pending[1])
+        else $error("stage-1 generator holds a younger key without an older one");
+    end
+  end
 
 endmodule

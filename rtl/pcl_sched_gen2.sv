@@ -18,18 +18,24 @@ module pcl_sched_gen2 (
   output logic [3:0]   emit,
   output logic [55:0]  emit_entry [4],
 
-  output logic         pending,
-  output logic         finishing,
-  output logic [2:0]   slot_class
+  output logic         room,
+  output logic [7:0]   class_held
 );
 
-  logic [3:0]  slot;
-  logic [47:0] pair;
-  logic [47:0] port;
-  logic [2:0]  port_count;
-  logic [11:0] proto;
-  logic [4:0]  left;
-  logic [3:0]  next;
+  // Key 0 is the older key and places its probes first. Key 1, the younger,
+  // takes the lanes that key 0 leaves free.
+  logic [3:0]  slot [2];
+  logic [47:0] pair [2];
+  logic [47:0] port [2];
+  logic [2:0]  port_count [2];
+  logic [11:0] proto [2];
+  logic [4:0]  left [2];
+  logic [3:0]  next [2];
+  logic [1:0]  pending;
+  logic [1:0]  stay;
+  logic        move;
+  logic        load_older;
+  logic        load_younger;
 
   // Pack the port-pair hits to the front of the list
   logic [47:0] packed_port;
@@ -53,30 +59,64 @@ module pcl_sched_gen2 (
 
   assign load_total = load_proto_hit ? 5'(load_pair_count * packed_count) : 5'd0;
 
-  // Hold the key's hits, clocked only on a load
-  logic key_clk;
+  // Hold the older key's hits, clocked on a load or when the younger key
+  // moves up
+  logic older_clk;
 
-  pcl_clock_gate u_gate (
+  pcl_clock_gate u_older_gate (
     .clk     (clk),
-    .enable  (load),
+    .enable  (load_older | move),
     .rst     (rst),
     .scan_en (scan_en),
-    .gclk    (key_clk)
+    .gclk    (older_clk)
   );
 
-  always_ff @(posedge key_clk) begin
+  always_ff @(posedge older_clk) begin
     if (rst) begin
-      pair <= '0;
-      port <= '0;
-      port_count <= '0;
-      proto <= '0;
-      slot <= '0;
+      pair[0] <= '0;
+      port[0] <= '0;
+      port_count[0] <= '0;
+      proto[0] <= '0;
+      slot[0] <= '0;
+    end else if (move) begin
+      pair[0] <= pair[1];
+      port[0] <= port[1];
+      port_count[0] <= port_count[1];
+      proto[0] <= proto[1];
+      slot[0] <= slot[1];
     end else begin
-      pair <= load_pair;
-      port <= packed_port;
-      port_count <= packed_count;
-      proto <= load_proto;
-      slot <= load_slot;
+      pair[0] <= load_pair;
+      port[0] <= packed_port;
+      port_count[0] <= packed_count;
+      proto[0] <= load_proto;
+      slot[0] <= load_slot;
+    end
+  end
+
+  // Hold the younger key's hits, clocked only on a load
+  logic younger_clk;
+
+  pcl_clock_gate u_younger_gate (
+    .clk     (clk),
+    .enable  (load_younger),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (younger_clk)
+  );
+
+  always_ff @(posedge younger_clk) begin
+    if (rst) begin
+      pair[1] <= '0;
+      port[1] <= '0;
+      port_count[1] <= '0;
+      proto[1] <= '0;
+      slot[1] <= '0;
+    end else begin
+      pair[1] <= load_pair;
+      port[1] <= packed_port;
+      port_count[1] <= packed_count;
+      proto[1] <= load_proto;
+      slot[1] <= load_slot;
     end
   end
 
@@ -116,49 +156,56 @@ module pcl_sched_gen2 (
   // protocol (with the kind's bits). Each part is hashed from its register
   // alongside the pair and port select, and the select then picks hashes, so
   // that only one XOR follows it.
-  logic [23:0] pair_hash [4];
-  logic [23:0] port_hash [4];
-  logic [23:0] proto_hash;
+  logic [23:0] pair_hash [2][4];
+  logic [23:0] port_hash [2][4];
+  logic [23:0] proto_hash [2];
 
-  for (genvar n = 0; n < 4; n++) begin : g_part_hash
-    pcl_sched_hash u_pair_hash (
-      .kind  (2'b00),
-      .key   ({pair[12*n +: 12], 24'h0}),
-      .value (pair_hash[n])
-    );
-    pcl_sched_hash u_port_hash (
-      .kind  (2'b00),
-      .key   ({12'h0, port[12*n +: 12], 12'h0}),
-      .value (port_hash[n])
+  for (genvar i = 0; i < 2; i++) begin : g_key_hash
+    for (genvar n = 0; n < 4; n++) begin : g_part_hash
+      pcl_sched_hash u_pair_hash (
+        .kind  (2'b00),
+        .key   ({pair[i][12*n +: 12], 24'h0}),
+        .value (pair_hash[i][n])
+      );
+      pcl_sched_hash u_port_hash (
+        .kind  (2'b00),
+        .key   ({12'h0, port[i][12*n +: 12], 12'h0}),
+        .value (port_hash[i][n])
+      );
+    end
+
+    pcl_sched_hash u_proto_hash (
+      .kind  (2'b11),
+      .key   ({24'h0, proto[i]}),
+      .value (proto_hash[i])
     );
   end
 
-  pcl_sched_hash u_proto_hash (
-    .kind  (2'b11),
-    .key   ({24'h0, proto}),
-    .value (proto_hash)
-  );
-
+  // The older key's remaining count is a register, so the key of each of the
+  // next four probes is known at the edge
   logic [55:0] upcoming [4];
 
-  for (genvar k = 0; k < 4; k++) begin : g_upcoming
+  for (genvar j = 0; j < 4; j++) begin : g_upcoming
+    logic        younger;
     logic [3:0]  index;
     logic [3:0]  which;
     logic [35:0] key;
     logic [23:0] hash;
 
-    assign index = next + 4'(k);
-    assign which = pair_of(index, port_count);
-    assign key = {pair[12*which[3:2] +: 12], port[12*which[1:0] +: 12], proto};
-    assign hash = pair_hash[which[3:2]] ^ port_hash[which[1:0]] ^ proto_hash;
+    assign younger = left[0] <= 5'(j);
+    assign index = younger ? next[1] + 4'(j) - left[0][3:0] : next[0] + 4'(j);
+    assign which = pair_of(index, port_count[younger]);
+    assign key = {pair[younger][12*which[3:2] +: 12], port[younger][12*which[1:0] +: 12], proto[younger]};
+    assign hash = pair_hash[younger][which[3:2]] ^ port_hash[younger][which[1:0]] ^ proto_hash[younger];
 
-    assign upcoming[k] = {key, hash[23:16], bank_of(hash[15:0]), slot, 4'h0};
+    assign upcoming[j] = {key, hash[23:16], bank_of(hash[15:0]), slot[younger], 4'h0};
   end
 
   // Place them in the free lanes, in lane order
   logic [2:0] rank [4];
   logic [2:0] free_count;
   logic [2:0] emitted;
+  logic [5:0] total;
 
   always_comb begin
     free_count = '0;
@@ -168,8 +215,10 @@ module pcl_sched_gen2 (
     end
   end
 
+  assign total = 6'(left[0]) + 6'(left[1]);
+
   for (genvar r = 0; r < 4; r++) begin : g_final
-    assign emit[r] = lane_free[r] & (5'(rank[r]) < left);
+    assign emit[r] = lane_free[r] & (6'(rank[r]) < total);
 
     always_comb begin
       emit_entry[r] = upcoming[0];
@@ -188,21 +237,68 @@ module pcl_sched_gen2 (
     end
   end
 
+  // Find which keys still have probes after this cycle
+  logic [4:0] older_emitted;
+  logic [4:0] younger_emitted;
+
+  assign older_emitted = (left[0] < 5'(emitted)) ? left[0] : 5'(emitted);
+  assign younger_emitted = 5'(emitted) - older_emitted;
+
+  assign pending[0] = left[0] != '0;
+  assign pending[1] = left[1] != '0;
+  assign stay[0] = left[0] > 5'(free_count);
+  assign stay[1] = (left[1] != '0) & (total > 6'(free_count));
+
+  // Load into the older place when neither key stays, else into the younger
+  // place, and move the younger key up when the older one leaves
+  assign room = ~&stay;
+  assign move = ~stay[0] & stay[1];
+  assign load_older = load & ~stay[0] & ~stay[1];
+  assign load_younger = load & (stay[0] | stay[1]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      left <= '0;
-      next <= '0;
-    end else if (load) begin
-      left <= load_total;
-      next <= '0;
+      for (int i = 0; i < 2; i++) begin
+        left[i] <= '0;
+        next[i] <= '0;
+      end
     end else begin
-      left <= left - 5'(emitted);
-      next <= next + 4'(emitted);
+      if (load_older) begin
+        left[0] <= load_total;
+        next[0] <= '0;
+      end else if (move) begin
+        left[0] <= left[1] - younger_emitted;
+        next[0] <= next[1] + 4'(younger_emitted);
+      end else begin
+        left[0] <= left[0] - older_emitted;
+        next[0] <= next[0] + 4'(older_emitted);
+      end
+
+      if (load_younger) begin
+        left[1] <= load_total;
+        next[1] <= '0;
+      end else if (move) begin
+        left[1] <= '0;
+      end else begin
+        left[1] <= left[1] - younger_emitted;
+        next[1] <= next[1] + 4'(younger_emitted);
+      end
     end
   end
 
-  assign slot_class = slot[2:0];
-  assign pending = left != '0;
-  assign finishing = left <= 5'(free_count);
+  // Report the write-port classes of the keys held
+  assign class_held = ({7'h00, pending[0]} << slot[0][2:0]) | ({7'h00, pending[1]} << slot[1][2:0]);
+
+  // Check that a load finds room and that the two keys differ in class
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(load && !room))
+        else $error("stage-2 generator loaded with two keys left in it");
+      assert (!(pending[0] && pending[1] && slot[0][2:0] == slot[1][2:0]))
+        else $error("stage-2 generator holds two keys of class %0d", slot[0][2:0]);
+      assert (pending[0] || !pending[1])
+        else $error("stage-2 generator holds a younger key without an older one");
+    end
+  end
 
 endmodule
