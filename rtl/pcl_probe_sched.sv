@@ -266,7 +266,7 @@ module pcl_probe_sched #(
   // Stage-1 generator
   logic [7:0]  gen1_free;
   logic [7:0]  gen1_emit;
-  logic [55:0] gen1_entry [8];
+  logic [56:0] gen1_entry [8];
 
   pcl_sched_gen1 u_gen1 (
     .clk                 (clk),
@@ -382,7 +382,7 @@ module pcl_probe_sched #(
   logic [7:0]  gen2_held;
   logic [3:0]  gen2_free;
   logic [3:0]  gen2_emit;
-  logic [55:0] gen2_entry [4];
+  logic [56:0] gen2_entry [4];
 
   assign load2 = (order_count != '0) & head_stage1_done
                & gen2_room
@@ -411,7 +411,7 @@ module pcl_probe_sched #(
 
   // Candidate pool and ports
   logic [11:0] insert_request;
-  logic [55:0] insert_entry [12];
+  logic [56:0] insert_entry [12];
   logic [11:0] lane_free;
   logic [7:0]  port_valid;
   logic [3:0]  port_bank [8];

@@ -19,7 +19,7 @@ module pcl_sched_gen1 (
 
   input  logic [7:0]   lane_free,
   output logic [7:0]   emit,
-  output logic [55:0]  emit_entry [8],
+  output logic [56:0]  emit_entry [8],
 
   output logic         room,
   output logic [7:0]   class_held
@@ -174,13 +174,13 @@ module pcl_sched_gen1 (
     return 4'(({4'h0, hash} * 20'd12) >> 16);
   endfunction
 
-  // Build the next four address-pair probes from registers alone
-  // The older key's remaining count is a register, so the choice of key for
-  // each of the four probes is known at the edge and the free lanes only
-  // select among them by rank, as for a single key.
-  logic [55:0] upcoming [4];
+  // Build the next eight address-pair probes from registers alone
+  // The older key's remaining count is a register, so the key of each of
+  // these probes is known at the edge and the free lanes only select among
+  // them by rank, as for a single key.
+  logic [56:0] upcoming [8];
 
-  for (genvar j = 0; j < 4; j++) begin : g_upcoming
+  for (genvar j = 0; j < 8; j++) begin : g_upcoming
     logic        younger;
     logic [3:0]  index;
     logic [3:0]  pair;
@@ -194,28 +194,43 @@ module pcl_sched_gen1 (
     assign src_label = src[younger][12*pair[3:2] +: 12];
     assign dst_label = dst[younger][12*pair[1:0] +: 12];
     assign hash = src_hash[younger][pair[3:2]] ^ dst_hash[younger][pair[1:0]];
-    assign upcoming[j] = {src_label, dst_label, 12'h000,
+    assign upcoming[j] = {1'b1, src_label, dst_label, 12'h000,
                           hash[23:16], bank_of(hash[15:0]), slot[younger], pair};
   end
 
-  // Place them in the free address lanes, in lane order
-  logic [2:0] rank [4];
-  logic [2:0] address_free;
-  logic [2:0] address_emitted;
+  // Find the lanes open to address pairs: the free address lanes, then the
+  // free port-pair lanes that no port-pair probe of either key waits for
+  // Port-pair probes of the younger key thus go ahead of the older key's
+  // address pairs in these lanes. The free lanes then follow from one rank
+  // over eight lanes instead of a rank that waits for the older key's
+  // placement.
+  logic [7:0] address_open;
+  logic [2:0] rank [8];
+  logic [3:0] address_free;
+  logic [3:0] address_emitted;
   logic [5:0] address_total;
+  logic [3:0] port_taken [2];
+  logic [7:0] address_emit;
+
+  assign address_open[3:0] = lane_free[3:0];
+  assign address_open[7:4] = lane_free[7:4] & ~port_left[0] & ~port_left[1];
 
   always_comb begin
     address_free = '0;
-    for (int r = 0; r < 4; r++) begin
-      rank[r] = address_free;
-      address_free = address_free + 3'(lane_free[r]);
+    for (int l = 0; l < 8; l++) begin
+      rank[l] = 3'(address_free);
+      address_free = address_free + 4'(address_open[l]);
     end
   end
 
   assign address_total = 6'(address_left[0]) + 6'(address_left[1]);
 
-  for (genvar r = 0; r < 4; r++) begin : g_address
-    assign emit[r] = lane_free[r] & (6'(rank[r]) < address_total);
+  for (genvar l = 0; l < 8; l++) begin : g_address
+    assign address_emit[l] = address_open[l] & (6'(rank[l]) < address_total);
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_address_lane
+    assign emit[r] = address_emit[r];
 
     always_comb begin
       emit_entry[r] = upcoming[0];
@@ -224,29 +239,29 @@ module pcl_sched_gen1 (
           emit_entry[r] = upcoming[k];
         end
       end
+      emit_entry[r][56] = 1'b0;
     end
   end
 
   always_comb begin
     address_emitted = '0;
-    for (int r = 0; r < 4; r++) begin
-      address_emitted = address_emitted + 3'(emit[r]);
+    for (int l = 0; l < 8; l++) begin
+      address_emitted = address_emitted + 4'(address_emit[l]);
     end
   end
 
   // Place port pairs in the lane of their combination number, the older
-  // key's first
-  logic [3:0] port_taken [2];
-
+  // key's first, and address pairs in the port-pair lanes left open
   for (genvar k = 0; k < 4; k++) begin : g_port
     logic        younger;
     logic [35:0] key;
     logic [23:0] hash;
+    logic [56:0] spilled;
 
     assign younger = ~port_left[0][k];
     assign port_taken[0][k] = lane_free[4 + k] & port_left[0][k];
     assign port_taken[1][k] = lane_free[4 + k] & ~port_left[0][k] & port_left[1][k];
-    assign emit[4 + k] = port_taken[0][k] | port_taken[1][k];
+    assign emit[4 + k] = port_taken[0][k] | port_taken[1][k] | address_emit[4 + k];
     assign key = {port_src[younger][12*(k/2) +: 12], port_dst[younger][12*(k%2) +: 12], 12'h000};
 
     pcl_sched_hash u_hash (
@@ -255,7 +270,18 @@ module pcl_sched_gen1 (
       .value (hash)
     );
 
-    assign emit_entry[4 + k] = {key, hash[23:16], bank_of(hash[15:0]), slot[younger], 4'(k)};
+    always_comb begin
+      spilled = upcoming[0];
+      for (int n = 1; n <= 4 + k; n++) begin
+        if (rank[4 + k] == 3'(n)) begin
+          spilled = upcoming[n];
+        end
+      end
+    end
+
+    assign emit_entry[4 + k] = address_open[4 + k]
+                             ? spilled
+                             : {1'b0, key, hash[23:16], bank_of(hash[15:0]), slot[younger], 4'(k)};
   end
 
   // Find which keys still have probes after this cycle

@@ -16,7 +16,7 @@ module pcl_sched_gen2 (
 
   input  logic [3:0]   lane_free,
   output logic [3:0]   emit,
-  output logic [55:0]  emit_entry [4],
+  output logic [56:0]  emit_entry [4],
 
   output logic         room,
   output logic [7:0]   class_held
@@ -183,7 +183,7 @@ module pcl_sched_gen2 (
 
   // The older key's remaining count is a register, so the key of each of the
   // next four probes is known at the edge
-  logic [55:0] upcoming [4];
+  logic [56:0] upcoming [4];
 
   for (genvar j = 0; j < 4; j++) begin : g_upcoming
     logic        younger;
@@ -198,7 +198,7 @@ module pcl_sched_gen2 (
     assign key = {pair[younger][12*which[3:2] +: 12], port[younger][12*which[1:0] +: 12], proto[younger]};
     assign hash = pair_hash[younger][which[3:2]] ^ port_hash[younger][which[1:0]] ^ proto_hash[younger];
 
-    assign upcoming[j] = {key, hash[23:16], bank_of(hash[15:0]), slot[younger], 4'h0};
+    assign upcoming[j] = {1'b0, key, hash[23:16], bank_of(hash[15:0]), slot[younger], 4'h0};
   end
 
   // Place them in the free lanes, in lane order

@@ -5,7 +5,7 @@ module pcl_sched_pool (
   input  logic         scan_en,
 
   input  logic [11:0]  insert_request,
-  input  logic [55:0]  insert_entry [12],
+  input  logic [56:0]  insert_entry [12],
   output logic [11:0]  lane_free,
   output logic [7:0]   class_busy1,
   output logic [7:0]   class_busy2,
@@ -28,12 +28,13 @@ module pcl_sched_pool (
 );
 
   // Entry e = 12 g + 3 r + h holds level h of lane r of group g (address
-  // pairs, port pairs, final probes). Entries 0 to 23 are stage 1.
+  // pairs, port pairs, final probes). Entries 0 to 23 are stage 1. Bit 56
+  // marks an address pair placed in a port-pair lane.
   localparam int LEVELS = 3;
   localparam int ENTRIES = 12 * LEVELS;
 
   logic [ENTRIES-1:0] valid;
-  logic [55:0]        entry [ENTRIES];
+  logic [56:0]        entry [ENTRIES];
   logic [7:0]         entry_class [ENTRIES];
   logic [ENTRIES-1:0] insert;
   logic [ENTRIES-1:0] taken;
@@ -85,7 +86,7 @@ module pcl_sched_pool (
       .gclk    (entry_clk)
     );
 
-    logic [55:0] stored;
+    logic [56:0] stored;
     logic [7:0]  class_stored;
 
     // Keep the write-port class one-hot as well, so that the class flags,
@@ -199,7 +200,7 @@ module pcl_sched_pool (
   // port-pair lanes prefer the opposite row. The lane winners stay one-hot
   // from the lane pick to the data select, which runs beside the arbiter.
   logic [2:0]  grant [8];
-  logic [55:0] lane_entry [12];
+  logic [56:0] lane_entry [12];
   logic [11:0] lane_blocked;
 
   for (genvar r = 0; r < 4; r++) begin : g_pair
@@ -212,6 +213,8 @@ module pcl_sched_pool (
     logic [2:0]        second;
     logic [1:0]        has_first;
     logic [2:0]        want_second;
+    logic              clash;
+    logic [2:0]        asking;
 
     for (genvar g = 0; g < 3; g++) begin : g_group
       localparam int BASE = LEVELS * (4*g + r);
@@ -225,7 +228,7 @@ module pcl_sched_pool (
       always_comb begin
         lane_entry[4*g + r] = '0;
         for (int h = 0; h < LEVELS; h++) begin
-          lane_entry[4*g + r] = lane_entry[4*g + r] | (entry[BASE + h] & {56{winner[g][h]}});
+          lane_entry[4*g + r] = lane_entry[4*g + r] | (entry[BASE + h] & {57{winner[g][h]}});
         end
       end
     end
@@ -240,6 +243,21 @@ module pcl_sched_pool (
         end
       end
     end
+
+    // Let only the older of two address-pair winners of one class issue, so
+    // that the class's merge takes one new hit from each lane group
+    always_comb begin
+      clash = 1'b0;
+      for (int i = 0; i < LEVELS; i++) begin
+        for (int j = 0; j < LEVELS; j++) begin
+          clash = clash
+                | (winner[0][i] & winner[1][j] & entry[LEVELS*(4 + r) + j][56]
+                   & |(entry_class[LEVELS*r + i] & entry_class[LEVELS*(4 + r) + j]));
+        end
+      end
+    end
+
+    assign asking = request & ~{1'b0, clash & a_before_b, clash & ~a_before_b};
 
     // Resolve both ports of the pair for one round of requests
     function automatic logic [2:0] choose(input logic [2:0] asking, input logic a_first);
@@ -261,12 +279,12 @@ module pcl_sched_pool (
       logic [2:0] low_second;
       logic [2:0] high_second;
 
-      low = choose(request & ~prefer, a_before_b);
-      high = choose(request & prefer, a_before_b);
+      low = choose(asking & ~prefer, a_before_b);
+      high = choose(asking & prefer, a_before_b);
       first = low | high;
-      has_first[0] = |(request & ~prefer);
-      has_first[1] = |(request & prefer);
-      want_second = request & ~first;
+      has_first[0] = |(asking & ~prefer);
+      has_first[1] = |(asking & prefer);
+      want_second = asking & ~first;
       low_second = choose(want_second & prefer & {3{~has_first[0]}}, a_before_b);
       high_second = choose(want_second & ~prefer & {3{~has_first[1]}}, a_before_b);
       second = low_second | high_second;
@@ -286,7 +304,7 @@ module pcl_sched_pool (
   for (genvar p = 0; p < 8; p++) begin : g_port
     localparam int R = p % 4;
 
-    logic [55:0] chosen;
+    logic [56:0] chosen;
     logic        issue;
     logic [1:0]  group;
     logic [1:0]  kind;
@@ -294,13 +312,15 @@ module pcl_sched_pool (
     always_comb begin
       chosen = '0;
       for (int g = 0; g < 3; g++) begin
-        chosen = chosen | (lane_entry[4*g + R] & {56{grant[p][g]}});
+        chosen = chosen | (lane_entry[4*g + R] & {57{grant[p][g]}});
       end
     end
 
     assign issue = |(grant[p] & ~{lane_blocked[8 + R], lane_blocked[4 + R], lane_blocked[R]});
-    assign group = grant[p][2] ? 2'd2 : (grant[p][1] ? 2'd1 : 2'd0);
-    assign kind = group + 2'd1;
+    // Tag an address pair from a port-pair lane as group 3, so that its
+    // return goes to the address-pair merge
+    assign group = grant[p][2] ? 2'd2 : (grant[p][1] ? (chosen[56] ? 2'd3 : 2'd1) : 2'd0);
+    assign kind = chosen[56] ? 2'b01 : group + 2'd1;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -397,6 +417,20 @@ module pcl_sched_pool (
       for (int l = 0; l < 12; l++) begin
         assert ((taken[LEVELS*l +: LEVELS] & (taken[LEVELS*l +: LEVELS] - LEVELS'(1))) == '0)
           else $error("lane %0d issues more than one level", l);
+      end
+      for (int r = 0; r < 4; r++) begin
+        for (int i = 0; i < LEVELS; i++) begin
+          for (int j = 0; j < LEVELS; j++) begin
+            assert (!(taken[LEVELS*r + i] && taken[LEVELS*(4 + r) + j] && entry[LEVELS*(4 + r) + j][56]
+                      && entry_class[LEVELS*r + i] == entry_class[LEVELS*(4 + r) + j]))
+              else $error("lane group %0d issues two address pairs of class %0d", r,
+                          slot[LEVELS*r + i][2:0]);
+          end
+        end
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (!valid[e] || !entry[e][56] || (e >= LEVELS*4 && e < LEVELS*8))
+          else $error("entry %0d outside the port-pair lanes holds a moved address pair", e);
       end
     end
   end

@@ -107,14 +107,15 @@ module pcl_sched_slots #(
 
   // Select each lane's return, from port r or port r + 4, and the slot of
   // the lane's return at the next edge
-  logic        lane_valid [12];
-  logic [3:0]  lane_slot [12];
-  logic [28:0] lane_data [12];
-  logic [3:0]  lane_comb [12];
-  logic        ahead_valid [12];
-  logic [3:0]  ahead_slot [12];
+  // Group 3 is an address pair that was placed in port-pair lane r
+  logic        lane_valid [16];
+  logic [3:0]  lane_slot [16];
+  logic [28:0] lane_data [16];
+  logic [3:0]  lane_comb [16];
+  logic        ahead_valid [16];
+  logic [3:0]  ahead_slot [16];
 
-  for (genvar g = 0; g < 3; g++) begin : g_group
+  for (genvar g = 0; g < 4; g++) begin : g_group
     for (genvar r = 0; r < 4; r++) begin : g_lane
       logic from_low;
       logic from_high;
@@ -197,12 +198,12 @@ module pcl_sched_slots #(
   end
 
   // Register the returns before they reach the slots
-  logic        held_valid [12];
-  logic [3:0]  held_slot [12];
-  logic        held_hit [12];
-  logic [11:0] held_label [12];
-  logic [11:0] held_priority [12];
-  logic [3:0]  held_comb [12];
+  logic        held_valid [16];
+  logic [3:0]  held_slot [16];
+  logic        held_hit [16];
+  logic [11:0] held_label [16];
+  logic [11:0] held_priority [16];
+  logic [3:0]  held_comb [16];
   logic        held_final_any [CLASSES];
   logic [3:0]  held_final_slot [CLASSES];
   logic        held_final_hit [CLASSES];
@@ -210,7 +211,7 @@ module pcl_sched_slots #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int l = 0; l < 12; l++) begin
+      for (int l = 0; l < 16; l++) begin
         held_valid[l] <= 1'b0;
         held_slot[l] <= '0;
         held_hit[l] <= 1'b0;
@@ -225,7 +226,7 @@ module pcl_sched_slots #(
         held_final_best[c] <= '0;
       end
     end else begin
-      for (int l = 0; l < 12; l++) begin
+      for (int l = 0; l < 16; l++) begin
         held_valid[l] <= lane_valid[l];
         held_slot[l] <= lane_slot[l];
         held_hit[l] <= lane_data[l][28];
@@ -248,36 +249,36 @@ module pcl_sched_slots #(
   // B6). Each arriving entry is compared with the other arriving entries,
   // with the entries held for this cycle's merge, and per class with the
   // kept pairs that the next merge will read.
+  // Merge input r of a class takes the address pair of address lane r or of
+  // port-pair lane r, whichever is of that class. The compares between
+  // arriving and held entries are made once for each pair of sources, and
+  // each class picks its own.
   function automatic logic beats(input logic [15:0] a, input logic [15:0] b);
     return (a[15:4] > b[15:4]) || (a[15:4] == b[15:4] && a[3:0] < b[3:0]);
   endfunction
 
-  logic [15:0] arriving_key [4];
-  logic [15:0] held_key [4];
-  logic [3:0]  arriving_wins_arriving [4];
-  logic [3:0]  arriving_wins_held [4];
-  logic [3:0]  incoming_wins_incoming [4];
+  logic [15:0] arriving_key [2][4];
+  logic [15:0] held_key [2][4];
+  logic [3:0]  arriving_wins_arriving [2][2][4];
+  logic [3:0]  arriving_wins_held [2][2][4];
 
-  for (genvar m = 0; m < 4; m++) begin : g_key
-    assign arriving_key[m] = {lane_data[m][11:0], lane_comb[m]};
-    assign held_key[m] = {held_priority[m], held_comb[m]};
-    for (genvar n = 0; n < 4; n++) begin : g_key_pair
-      if (n == m) begin : g_self
-        assign arriving_wins_arriving[m][n] = 1'b0;
-      end else begin : g_other
-        assign arriving_wins_arriving[m][n] = beats(arriving_key[m], arriving_key[n]);
-      end
-      assign arriving_wins_held[m][n] = beats(arriving_key[m], held_key[n]);
+  for (genvar a = 0; a < 2; a++) begin : g_source
+    for (genvar m = 0; m < 4; m++) begin : g_key
+      assign arriving_key[a][m] = {lane_data[12*a + m][11:0], lane_comb[12*a + m]};
+      assign held_key[a][m] = {held_priority[12*a + m], held_comb[12*a + m]};
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int m = 0; m < 4; m++) begin
-        incoming_wins_incoming[m] <= '0;
+    for (genvar b = 0; b < 2; b++) begin : g_other_source
+      for (genvar m = 0; m < 4; m++) begin : g_key_pair
+        for (genvar n = 0; n < 4; n++) begin : g_rival
+          if (n == m) begin : g_self
+            assign arriving_wins_arriving[a][b][m][n] = 1'b0;
+          end else begin : g_other
+            assign arriving_wins_arriving[a][b][m][n] = beats(arriving_key[a][m], arriving_key[b][n]);
+          end
+          assign arriving_wins_held[a][b][m][n] = beats(arriving_key[a][m], held_key[b][n]);
+        end
       end
-    end else begin
-      incoming_wins_incoming <= arriving_wins_arriving;
     end
   end
 
@@ -289,22 +290,25 @@ module pcl_sched_slots #(
   logic         merge_over [CLASSES];
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_merge
-    logic [27:0] incoming [4];
-
-    for (genvar r = 0; r < 4; r++) begin : g_incoming
-      assign incoming[r] = {held_label[r], held_priority[r], held_comb[r]};
-    end
-
     // Find the class's hits among the arriving lanes, and the class's slot
     // among the lanes that arrive at the next edge
+    logic [3:0] moved;
     logic [3:0] arriving_hit;
     logic       arriving_hit_upper;
     logic [3:0] ahead;
     logic       ahead_upper;
+    logic [3:0] arriving_wins_class [4];
+    logic [15:0] class_key [4];
 
     for (genvar r = 0; r < 4; r++) begin : g_arriving
-      assign arriving_hit[r] = lane_valid[r] & lane_data[r][28] & lane_slot[r][2:0] == 3'(c);
-      assign ahead[r] = ahead_valid[r] & ahead_slot[r][2:0] == 3'(c);
+      logic direct;
+
+      assign direct = lane_valid[r] & lane_slot[r][2:0] == 3'(c);
+      assign moved[r] = lane_valid[12 + r] & lane_slot[12 + r][2:0] == 3'(c);
+      assign arriving_hit[r] = (direct & lane_data[r][28]) | (moved[r] & lane_data[12 + r][28]);
+      assign ahead[r] = (ahead_valid[r] & ahead_slot[r][2:0] == 3'(c))
+                      | (ahead_valid[12 + r] & ahead_slot[12 + r][2:0] == 3'(c));
+      assign class_key[r] = arriving_key[moved[r]][r];
     end
 
     always_comb begin
@@ -312,33 +316,59 @@ module pcl_sched_slots #(
       ahead_upper = '0;
       for (int r = 0; r < 4; r++) begin
         if (arriving_hit[r]) begin
-          arriving_hit_upper = lane_slot[r][3];
+          arriving_hit_upper = moved[r] ? lane_slot[12 + r][3] : lane_slot[r][3];
         end
-        if (ahead[r]) begin
+        if (ahead_valid[r] && ahead_slot[r][2:0] == 3'(c)) begin
           ahead_upper = ahead_slot[r][3];
+        end
+        if (ahead_valid[12 + r] && ahead_slot[12 + r][2:0] == 3'(c)) begin
+          ahead_upper = ahead_slot[12 + r][3];
         end
       end
     end
 
-    // Register the merge's members and slot, the slot to read and whether
-    // the merge writes it, so that all of them start from flip-flops
+    for (genvar m = 0; m < 4; m++) begin : g_class_pair
+      for (genvar n = 0; n < 4; n++) begin : g_rival
+        assign arriving_wins_class[m][n] = arriving_wins_arriving[moved[m]][moved[n]][m][n];
+      end
+    end
+
+    // Register the merge's members, their sources and slot, the slot to
+    // read and whether the merge writes it, so that all of them start from
+    // flip-flops
     logic [3:0] member;
+    logic [3:0] member_moved;
     logic       upper;
     logic       read_upper;
     logic       forward;
+    logic [3:0] incoming_wins_incoming [4];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         member <= '0;
+        member_moved <= '0;
         upper <= '0;
         read_upper <= '0;
         forward <= 1'b0;
+        for (int m = 0; m < 4; m++) begin
+          incoming_wins_incoming[m] <= '0;
+        end
       end else begin
         member <= arriving_hit;
+        member_moved <= moved;
         upper <= arriving_hit_upper;
         read_upper <= ahead_upper;
         forward <= |arriving_hit & arriving_hit_upper == ahead_upper;
+        incoming_wins_incoming <= arriving_wins_class;
       end
+    end
+
+    logic [27:0] incoming [4];
+
+    for (genvar r = 0; r < 4; r++) begin : g_incoming
+      assign incoming[r] = member_moved[r]
+                         ? {held_label[12 + r], held_priority[12 + r], held_comb[12 + r]}
+                         : {held_label[r], held_priority[r], held_comb[r]};
     end
 
     assign merge_write[c] = |member;
@@ -364,16 +394,20 @@ module pcl_sched_slots #(
     logic [3:0]   old_at [4];
     logic [3:0]   new_at [4];
     logic [3:0]   arriving_wins_compared [4];
+    logic [3:0]   arriving_wins_incoming [4];
     logic [3:0]   arriving_wins_merged [4];
     logic [3:0]   incoming_wins_old [4];
 
     assign compared_top = forward ? old_top : read_top;
 
     for (genvar m = 0; m < 4; m++) begin : g_arriving_cmp
+      for (genvar n = 0; n < 4; n++) begin : g_held_cmp
+        assign arriving_wins_incoming[m][n] = arriving_wins_held[moved[m]][member_moved[n]][m][n];
+      end
       for (genvar q = 0; q < 4; q++) begin : g_entry_cmp
-        assign arriving_wins_compared[m][q] = beats(arriving_key[m], compared_top[28*q +: 16]);
+        assign arriving_wins_compared[m][q] = beats(class_key[m], compared_top[28*q +: 16]);
         assign arriving_wins_merged[m][q] = |(old_at[q] & arriving_wins_compared[m])
-                                          | |(new_at[q] & arriving_wins_held[m]);
+                                          | |(new_at[q] & arriving_wins_incoming[m]);
       end
     end
 
@@ -408,8 +442,9 @@ module pcl_sched_slots #(
       .new_at       (new_at)
     );
 
-    // Check the registered read against the lanes as they arrive, and that
-    // every kept position takes exactly one entry
+    // Check the registered read against the lanes as they arrive, that a
+    // lane group brings the class at most one address pair, and that every
+    // kept position takes exactly one entry
     logic arriving_upper;
 
     always_comb begin
@@ -418,6 +453,9 @@ module pcl_sched_slots #(
         if (lane_valid[r] && lane_slot[r][2:0] == 3'(c)) begin
           arriving_upper = lane_slot[r][3];
         end
+        if (moved[r]) begin
+          arriving_upper = lane_slot[12 + r][3];
+        end
       end
     end
 
@@ -425,6 +463,10 @@ module pcl_sched_slots #(
       if (!rst) begin
         assert (read_upper == arriving_upper)
           else $error("class %0d reads slot group %0d, returns are for %0d", c, read_upper, arriving_upper);
+        for (int r = 0; r < 4; r++) begin
+          assert (!(moved[r] && lane_valid[r] && lane_slot[r][2:0] == 3'(c)))
+            else $error("lane group %0d returns two address pairs of class %0d", r, c);
+        end
         if (merge_write[c]) begin
           for (int k = 0; k < 4; k++) begin
             assert ($countones({old_at[k], new_at[k]}) == ((3'(k) < merge_kept[c]) ? 1 : 0))
@@ -593,6 +635,9 @@ module pcl_sched_slots #(
       for (int l = 0; l < 8; l++) begin
         count1 = count1 + 4'(held_valid[l] & held_slot[l] == 4'(s));
       end
+      for (int l = 12; l < 16; l++) begin
+        count1 = count1 + 4'(held_valid[l] & held_slot[l] == 4'(s));
+      end
       for (int l = 8; l < 12; l++) begin
         count2 = count2 + 3'(held_valid[l] & held_slot[l] == 4'(s));
       end
@@ -711,6 +756,10 @@ module pcl_sched_slots #(
   end
 
   // Check that every return finds its slot waiting for it
+  function automatic int address_lane(input int index);
+    return (index < 4) ? index : index + 8;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -725,11 +774,11 @@ module pcl_sched_slots #(
         assert (ret_valid[p] == tag_valid[p])
           else $error("return on port %0d does not match its request", p);
       end
-      for (int l = 0; l < 12; l++) begin
+      for (int l = 0; l < 16; l++) begin
         if (held_valid[l]) begin
           assert (int'(held_slot[l]) < SLOTS && busy[held_slot[l]])
             else $error("return for idle key slot %0d dropped", held_slot[l]);
-          if (l < 8) begin
+          if (l < 8 || l >= 12) begin
             assert (!loaded[held_slot[l]] && open1[held_slot[l]] != '0)
               else $error("stage-1 return for slot %0d not expected", held_slot[l]);
           end else begin
@@ -738,12 +787,18 @@ module pcl_sched_slots #(
           end
         end
       end
+      for (int l = 0; l < 8; l++) begin
+        for (int m = 0; m < 8; m++) begin
+          if (held_valid[address_lane(l)] && held_valid[address_lane(m)]
+              && held_slot[address_lane(l)][2:0] == held_slot[address_lane(m)][2:0]) begin
+            assert (held_slot[address_lane(l)] == held_slot[address_lane(m)])
+              else $error("address returns of two slots share write port %0d",
+                          held_slot[address_lane(l)][2:0]);
+          end
+        end
+      end
       for (int l = 0; l < 4; l++) begin
         for (int m = 0; m < 4; m++) begin
-          if (held_valid[l] && held_valid[m] && held_slot[l][2:0] == held_slot[m][2:0]) begin
-            assert (held_slot[l] == held_slot[m])
-              else $error("address returns of two slots share write port %0d", held_slot[l][2:0]);
-          end
           if (held_valid[8 + l] && held_valid[8 + m]
               && held_slot[8 + l][2:0] == held_slot[8 + m][2:0]) begin
             assert (held_slot[8 + l] == held_slot[8 + m])
