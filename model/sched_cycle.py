@@ -47,15 +47,15 @@ class Config:
         self.slots_per_lane = 3
         self.ports = 8
         self.port_reach = 2
-        self.classes = 4
+        self.classes = 8
         self.issue_gap = 2
         self.shortcuts = True
         self.stage2_order = "admission"
         self.slot_choice = "lowest"
-        self.stage1_keys = 1
-        self.stage2_keys = 1
+        self.stage1_keys = 2
+        self.stage2_keys = 2
         self.issue_delay = 0
-        self.address_spill = False
+        self.address_spill = True
         for name, value in changes.items():
             if not hasattr(self, name):
                 raise ValueError(f"no configuration option {name}")
@@ -559,34 +559,37 @@ class Scheduler:
     def placements(self, gen):
         # Each key in the generator, oldest first, writes its next probes into
         # lanes that have a free level and take no other probe this cycle.
-        # Address and final probes go in lane order, and a port-pair probe
-        # waits for the lane of its combination number. With address_spill,
-        # address probes then take the port-pair lanes left free.
+        # A port-pair probe waits for the lane of its combination number.
+        # Address and final probes then go in lane order, those of the older
+        # key first. With address_spill, address probes go on into the free
+        # port-pair lanes that no port-pair probe of either key waits for.
         placed = []
         used = set()
-        left = []
+        waiting = {id(slot): 0 for slot, _ in gen.keys}
+        wanted = set()
         for slot, queues in gen.keys:
-            waiting = 0
             for probe in queues[1]:
+                wanted.add(probe.lane)
                 level = self.free_slot(probe.lane)
                 if probe.lane in used or level is None:
-                    waiting += 1
+                    waiting[id(slot)] += 1
                 else:
                     used.add(probe.lane)
                     placed.append((probe.lane, level, probe))
-            for group in (0, 2):
+        for group in (0, 2):
+            lanes = list(self.cfg.lane_groups()[group])
+            if group == 0 and self.cfg.address_spill:
+                lanes += [lane for lane in self.cfg.lane_groups()[1] if lane not in wanted]
+            lanes = [lane for lane in lanes
+                     if lane not in used and self.free_slot(lane) is not None]
+            for slot, queues in gen.keys:
                 queue = list(queues[group])
-                lanes = list(self.cfg.lane_groups()[group])
-                if group == 0 and self.cfg.address_spill:
-                    lanes += list(self.cfg.lane_groups()[1])
-                for lane in lanes:
-                    level = self.free_slot(lane)
-                    if queue and lane not in used and level is not None:
-                        used.add(lane)
-                        placed.append((lane, level, queue.pop(0)))
-                waiting += len(queue)
-            if waiting:
-                left.append(slot)
+                while queue and lanes:
+                    lane = lanes.pop(0)
+                    used.add(lane)
+                    placed.append((lane, self.free_slot(lane), queue.pop(0)))
+                waiting[id(slot)] += len(queue)
+        left = [slot for slot, _ in gen.keys if waiting[id(slot)]]
         return placed, left
 
     def emit(self, gen):
@@ -912,23 +915,19 @@ def print_cases(draws):
               f"{max(row[2] for row in rows):>9}", flush=True)
 
 
+PRESENT = {"stage1_keys": 1, "stage2_keys": 1, "classes": 4, "address_spill": False}
+
 # Attempts at the 12-probe shapes that miss: each row adds to the one above
 
 ATTEMPTS = [
-    ("one key a generator, 4 write ports a stage", {}),
-    ("two keys in each generator", {"stage1_keys": 2, "stage2_keys": 2}),
-    ("the same, 8 write ports a stage", {"stage1_keys": 2, "stage2_keys": 2, "classes": 8}),
-    ("the same, address pairs in spare port-pair lanes",
-     {"stage1_keys": 2, "stage2_keys": 2, "classes": 8, "address_spill": True}),
-    ("the same, out-of-order stage-2 loads",
-     {"stage1_keys": 2, "stage2_keys": 2, "classes": 8, "address_spill": True,
-      "stage2_order": "ready"}),
-    ("the same, any port (full crossbar)",
-     {"stage1_keys": 2, "stage2_keys": 2, "classes": 8, "address_spill": True,
-      "port_reach": "all"}),
-    ("the same, pick over two cycles",
-     {"stage1_keys": 2, "stage2_keys": 2, "classes": 8, "address_spill": True,
-      "port_reach": "all", "issue_delay": 1}),
+    ("one key a generator, 4 write ports a stage", dict(PRESENT)),
+    ("two keys in each generator", dict(PRESENT, stage1_keys=2, stage2_keys=2)),
+    ("the same, 8 write ports a stage",
+     dict(PRESENT, stage1_keys=2, stage2_keys=2, classes=8)),
+    ("the same, address pairs in spare port-pair lanes (design point)", {}),
+    ("the same, out-of-order stage-2 loads", {"stage2_order": "ready"}),
+    ("the same, any port (full crossbar)", {"port_reach": "all"}),
+    ("the same, pick over two cycles", {"port_reach": "all", "issue_delay": 1}),
 ]
 
 ATTEMPT_CASES = [
@@ -1009,8 +1008,6 @@ def shared_part_workload(split, draw):
 
 SHARED_SPLITS = [(0, 0, 12), (3, 0, 9), (4, 0, 8), (0, 4, 8)]
 
-PRESENT = {"stage1_keys": 1, "stage2_keys": 1, "classes": 4, "address_spill": False}
-
 
 def measure_split(job):
     changes, kind, split, shape, draw = job
@@ -1051,22 +1048,24 @@ VARIANTS = [
     ("design point", {}),
     ("out-of-order stage-2 loads", {"stage2_order": "ready"}),
     ("rotating slot classes", {"slot_choice": "rotate"}),
-    ("two keys in the stage-1 generator", {"stage1_keys": 2}),
-    ("two keys in each generator", {"stage1_keys": 2, "stage2_keys": 2}),
-    ("all three", {"stage2_order": "ready", "slot_choice": "rotate",
-                   "stage1_keys": 2, "stage2_keys": 2}),
+    ("one key a generator", {"stage1_keys": 1, "stage2_keys": 1}),
+    ("four write ports a stage", {"classes": 4}),
+    ("no address pairs in port-pair lanes", {"address_spill": False}),
+    ("the scheduler before (all three)", PRESENT),
 ]
 
 
 # Every stage point names its slots, pool levels and label queue, so that a
-# row keeps its meaning when the defaults move
+# row keeps its meaning when the defaults move. The points keep the
+# generators of the earlier scheduler (one key each, four write ports, no
+# address pairs in port-pair lanes), on which they were run.
 def stage_point(lanes, ports, slots, reach=2, levels=3, queue=12, **changes):
-    return dict(address_lanes=lanes, final_lanes=lanes, ports=ports, key_slots=slots,
+    return dict(PRESENT, address_lanes=lanes, final_lanes=lanes, ports=ports, key_slots=slots,
                 port_reach=reach, slots_per_lane=levels, label_queue=queue, **changes)
 
 
 STAGE_POINTS = [
-    ("design point, 4 lanes, 8 ports, 16 slots, pool 36", stage_point(4, 8, 16)),
+    ("earlier scheduler, 4 lanes, 8 ports, 16 slots, pool 36", stage_point(4, 8, 16)),
     ("6 lanes, 8 ports, 16 slots, pool 48", stage_point(6, 8, 16)),
     ("6 lanes, 10 ports, 16 slots, pool 48", stage_point(6, 10, 16)),
     ("8 lanes, 8 ports, 16 slots, pool 60", stage_point(8, 8, 16)),
