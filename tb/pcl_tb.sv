@@ -382,10 +382,6 @@ module pcl_tb;
     wait_cycles(40);
   endtask
 
-  function automatic real rate(longint first, longint last);
-    return real'(last - first) / real'(u_check.stamp(last) - u_check.stamp(first)) * 1125.0;
-  endfunction
-
   task automatic read_register(input logic [17:0] address, output logic [31:0] data);
     u_apb.read(address, data);
   endtask
@@ -432,6 +428,23 @@ module pcl_tb;
       key_cycle[keys_taken % 8192] = longint'(core_edges);
       keys_taken++;
     end
+
+  // Measure the key rate from the transfer of key low to that of key high
+  // The rate is the keys of the window less one over the cycles between its
+  // first and last transfer, so a key queue that starts one key every two
+  // cycles reads exactly 0.5.
+  function automatic real window_rate(longint low, longint high);
+    if (low < 0 || high <= low || keys_taken <= high || high - low >= 8192) begin
+      fail($sformatf("no key rate from key %0d to key %0d with %0d keys taken", low, high, keys_taken));
+      return 0.0;
+    end
+    return real'(high - low) / real'(key_cycle[high % 8192] - key_cycle[low % 8192]);
+  endfunction
+
+  // Leave out the first and the last tenth of a run of count keys
+  function automatic real key_rate(int first, int count);
+    return window_rate(first + count / 10, first + count - count / 10);
+  endfunction
 
   // Random-label workloads
   // Templates use the top bytes and intervals from 0x80 up in every engine,
@@ -672,8 +685,6 @@ module pcl_tb;
     int writes;
     int hitting;
     int first;
-    int low;
-    int high;
     real keys_per_cycle;
     logic [31:0] probes;
     logic [31:0] follows;
@@ -701,9 +712,7 @@ module pcl_tb;
     for (int k = 0; k < count; k++)
       u_keys.queue_key(DRAW_VECTOR + k);
     drain();
-    low = first + count / 10;
-    high = first + count - count / 10;
-    keys_per_cycle = real'(high - low) / real'(key_cycle[high % 8192] - key_cycle[low % 8192]);
+    keys_per_cycle = key_rate(first, count);
     read_register(PROBES, probes);
     read_register(FOLLOWS, follows);
     phase($sformatf("%s, draw %0d: %.4f keys a cycle (%.1f Mpps) over keys %0d to %0d, %.2f probes a key", name,
@@ -738,15 +747,15 @@ module pcl_tb;
     u_apb.write(CONTEXTS, 0);
     phase("distinct 12-probe keys with sequential labels, res_ready high");
     u_check.set_ready(100);
-    first = u_check.received;
+    first = keys_taken;
     $display("FIGURE traffic_start_ns %.1f", $realtime);
     u_keys.queue_segment(0);
     drain();
     $display("FIGURE traffic_end_ns %.1f", $realtime);
-    count = u_check.received - first;
-    mpps = rate(first + 200, first + count - 200);
-    phase($sformatf("sequential labels: %.4f keys a cycle (%.1f Mpps) over results 200 to %0d", mpps / 1125.0, mpps,
-                    count - 200));
+    count = keys_taken - first;
+    mpps = key_rate(first, count) * 1125.0;
+    phase($sformatf("sequential labels: %.4f keys a cycle (%.1f Mpps) over keys %0d to %0d", mpps / 1125.0, mpps,
+                    count / 10, count - count / 10));
     if (mpps / 1125.0 < GOAL_KEYS_PER_CYCLE)
       fail($sformatf("sequential labels: %.1f Mpps, below 562", mpps));
     read_register(CONTEXTS, data);
@@ -827,12 +836,13 @@ module pcl_tb;
     u_apb.write(CONTEXTS, 0);
     phase("36-probe and 3-probe keys, 12 probes on average");
     u_check.set_ready(100);
-    first = u_check.received;
+    first = keys_taken;
     u_keys.queue_segment(0);
     drain();
-    count = u_check.received - first;
+    count = keys_taken - first;
     read_register(CONTEXTS, data);
-    phase($sformatf("mix rate %.1f Mpps, peak contexts %0d", rate(first + 110, first + count - 110), data[12:8]));
+    phase($sformatf("mix rate %.1f Mpps over keys %0d to %0d, peak contexts %0d", key_rate(first, count) * 1125.0,
+                    count / 10, count - count / 10, data[12:8]));
 
     phase("full keys with equal pair priorities, three light keys queued behind each");
     first = u_check.received;
@@ -858,11 +868,11 @@ module pcl_tb;
     u_apb.write(FOLLOWS, 0);
     u_apb.write(PROBES, 0);
     u_apb.write(CONTEXTS, 0);
-    first = u_check.received;
+    first = keys_taken;
     u_keys.queue_segment(segment);
     drain();
-    count = u_check.received - first;
-    mpps = rate(first + margin, first + count - margin);
+    count = keys_taken - first;
+    mpps = window_rate(first + margin, first + count - margin) * 1125.0;
     read_register(FOLLOWS, follows);
     read_register(PROBES, probes);
     read_register(CONTEXTS, contexts);
