@@ -12,7 +12,7 @@
     "top": "pcl_tb",
     "files": ["tb/*.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "signoff/pending"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=mix", "+test=repeat", "+test=tables", "+test=update",

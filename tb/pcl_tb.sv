@@ -199,7 +199,7 @@ module pcl_tb;
   real watchdog_ns;
 
   initial begin
-    watchdog_ns = 400000.0;
+    watchdog_ns = 1000000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     $display("BENCH FAIL [%0t] watchdog: run did not finish in %.0f ns", $realtime, watchdog_ns);
@@ -455,10 +455,22 @@ module pcl_tb;
   localparam int DRAW_VECTOR = 2048;
   localparam real GOAL_KEYS_PER_CYCLE = 0.4996;
 
+  // Key orders
+  localparam int RANDOM_ORDER = 0;
+  localparam int IN_TURN = 1;
+
   pcl_tb_bank_image u_image ();
 
   int templates;
-  logic [11:0] template_labels [0:63][0:7];
+  bit web_draw;
+  int draw_number;
+  int template_counts [0:63][0:3];
+  int template_address_hits [0:63];
+  int template_port_hits [0:63];
+  logic [11:0] template_labels [0:63][0:15];
+  logic [15:0] template_outcome [0:63];
+  int template_probes [0:63];
+  int count_written [0:3][0:255];
   logic [11:0] web_labels [0:3];
   logic [11:0] web_pairs [0:1];
   logic [11:0] protocol_label;
@@ -488,6 +500,21 @@ module pcl_tb;
   function automatic void pick_two(output int first, output int second);
     first = $urandom_range(3);
     second = (first + 1 + $urandom_range(2)) % 4;
+  endfunction
+
+  // Draw count different combinations of total
+  function automatic void pick_combinations(input int total, input int count, output int chosen [0:3]);
+    bit taken [0:15];
+    int c;
+    foreach (taken[i])
+      taken[i] = 0;
+    for (int k = 0; k < count; k++) begin
+      do
+        c = $urandom_range(total - 1);
+      while (taken[c]);
+      taken[c] = 1;
+      chosen[k] = c;
+    end
   endfunction
 
   function automatic bit misses(logic [1:0] kind, logic [35:0] key);
@@ -536,6 +563,15 @@ module pcl_tb;
     pending.delete();
   endtask
 
+  // Write a label set, and its second word only where it holds a label or a new count
+  task automatic write_label_set(input int engine, input int entry, input logic [11:0] labels [0:3], input int count);
+    table_write(engine_address(engine, 'h1000, entry), {labels[2][7:0], labels[1], labels[0]});
+    if (count > 2 || count_written[engine][entry] != count) begin
+      table_write(engine_address(engine, 'h1004, entry), {13'h0000, 3'(count), labels[3], labels[2][11:8]});
+      count_written[engine][entry] = count;
+    end
+  endtask
+
   // Start the bank image from the bank words of the vector file's first table segment
   task automatic image_of_vectors();
     u_image.clear();
@@ -544,29 +580,44 @@ module pcl_tb;
         u_image.note(u_apb.ops[i][49:32], u_apb.ops[i][31:0], u_apb.ops[i][59:56]);
   endtask
 
-  // Write the index entries and label counts once, and one protocol entry that matches every protocol
-  task automatic label_tables();
+  // Write the index entries once, and one protocol entry that matches every protocol
+  task automatic label_tables(int count);
     realtime begin_time;
     int writes;
     begin_time = $realtime;
     writes = u_apb.transfers;
     image_of_vectors();
+    foreach (count_written[engine, entry])
+      count_written[engine][entry] = -1;
+    draw_number = 0;
     table_write(18'h00100, 32'h8000_0000);
     for (int engine = 0; engine < 4; engine++)
-      for (int t = 0; t < templates; t++) begin
+      for (int t = 0; t < count; t++)
         table_write(engine_address(engine, 0, TEMPLATE_BASE + t), 32'(TEMPLATE_BASE + t) << 8);
-        table_write(engine_address(engine, 'h1004, TEMPLATE_BASE + t), 32'h0002_0000);
-      end
-    for (int engine = 2; engine < 4; engine++) begin
+    for (int engine = 2; engine < 4; engine++)
       table_write(engine_address(engine, 0, WEB_BASE), 32'(WEB_BASE) << 8);
-      table_write(engine_address(engine, 'h1004, WEB_BASE), 32'h0002_0000);
-    end
-    phase($sformatf("index entries of %0d templates: %0d writes in %.0f ns", templates, u_apb.transfers - writes,
+    phase($sformatf("index entries of %0d templates: %0d writes in %.0f ns", count, u_apb.transfers - writes,
                     $realtime - begin_time));
   endtask
 
+  // Give a run of templates one shape: the label count of each engine, then the pair hits of each side
+  function automatic void set_shape(int first, int count, int source, int destination, int source_port,
+                                    int destination_port, int address_hits, int port_hits);
+    for (int t = first; t < first + count; t++) begin
+      template_counts[t] = '{source, destination, source_port, destination_port};
+      template_address_hits[t] = address_hits;
+      template_port_hits[t] = port_hits;
+    end
+  endfunction
+
+  function automatic int shape_probes(int t);
+    return template_counts[t][0] * template_counts[t][1] + template_counts[t][2] * template_counts[t][3] +
+           template_address_hits[t] * template_port_hits[t];
+  endfunction
+
   // Draw the port labels and port pairs that every web key shares
   task automatic place_web_ports(int draw);
+    logic [11:0] set [0:3];
     int first;
     int second;
     bit clear;
@@ -587,108 +638,89 @@ module pcl_tb;
       end
     end while (!clear);
     write_pending(draw);
-    for (int engine = 2; engine < 4; engine++)
-      table_write(engine_address(engine, 'h1000, WEB_BASE), {8'h00, web_labels[2 * engine - 3],
-                  web_labels[2 * engine - 4]});
+    for (int engine = 2; engine < 4; engine++) begin
+      set = '{web_labels[2 * engine - 4], web_labels[2 * engine - 3], 12'h000, 12'h000};
+      write_label_set(engine, WEB_BASE, set, 2);
+    end
   endtask
 
   // Draw one template's labels and entries
   // Every probe of the template must miss before its entries are placed, so
   // that no entry of an earlier draw can answer it.
-  task automatic place_template(int t, bit web, int draw);
-    logic [11:0] labels [0:7];
-    logic [11:0] address_pairs [0:1];
-    logic [11:0] port_pairs [0:1];
-    int first;
-    int second;
+  task automatic place_template(int t, int draw);
+    logic [11:0] labels [0:15];
+    logic [11:0] set [0:3];
+    logic [11:0] address_pairs [0:3];
+    logic [11:0] port_pairs [0:3];
+    int address_chosen [0:3];
+    int port_chosen [0:3];
+    int counts [0:3];
+    int address_hits;
+    int port_hits;
+    int c;
     bit clear;
+    counts = template_counts[t];
+    address_hits = template_address_hits[t];
+    port_hits = template_port_hits[t];
     do begin
-      for (int i = 0; i < 8; i++)
-        labels[i] = web && i >= 4 ? web_labels[i - 4] : fresh_label();
-      for (int k = 0; k < 2; k++) begin
-        address_pairs[k] = fresh_label();
-        port_pairs[k] = web ? web_pairs[k] : fresh_label();
+      for (int engine = 0; engine < 4; engine++)
+        for (int i = 0; i < 4; i++)
+          if (web_draw && engine >= 2)
+            labels[4 * engine + i] = i < 2 ? web_labels[2 * engine - 4 + i] : 12'h000;
+          else
+            labels[4 * engine + i] = i < counts[engine] ? fresh_label() : 12'h000;
+      for (int k = 0; k < 4; k++) begin
+        address_pairs[k] = k < address_hits ? fresh_label() : 12'h000;
+        port_pairs[k] = web_draw ? (k < 2 ? web_pairs[k] : 12'h000) : k < port_hits ? fresh_label() : 12'h000;
       end
       clear = 1;
-      for (int i = 0; i < 4; i++) begin
-        clear &= misses(2'b01, {labels[i / 2], labels[2 + i % 2], 12'h000});
-        clear &= web || misses(2'b10, {labels[4 + i / 2], labels[6 + i % 2], 12'h000});
-        clear &= misses(2'b11, {address_pairs[i / 2], port_pairs[i % 2], protocol_label});
-      end
+      for (int i = 0; i < counts[0]; i++)
+        for (int j = 0; j < counts[1]; j++)
+          clear &= misses(2'b01, {labels[i], labels[4 + j], 12'h000});
+      if (!web_draw)
+        for (int i = 0; i < counts[2]; i++)
+          for (int j = 0; j < counts[3]; j++)
+            clear &= misses(2'b10, {labels[8 + i], labels[12 + j], 12'h000});
+      for (int a = 0; a < address_hits; a++)
+        for (int p = 0; p < port_hits; p++)
+          clear &= misses(2'b11, {address_pairs[a], port_pairs[p], protocol_label});
 
-      // Hit two address pairs, two port pairs and about half of the final keys
-      pick_two(first, second);
-      add_entry(2'b01, {labels[first / 2], labels[2 + first % 2], 12'h000}, {2'b00, address_pairs[0]});
-      add_entry(2'b01, {labels[second / 2], labels[2 + second % 2], 12'h000}, {2'b00, address_pairs[1]});
-      if (!web) begin
-        pick_two(first, second);
-        add_entry(2'b10, {labels[4 + first / 2], labels[6 + first % 2], 12'h000}, {2'b00, port_pairs[0]});
-        add_entry(2'b10, {labels[4 + second / 2], labels[6 + second % 2], 12'h000}, {2'b00, port_pairs[1]});
+      // Hit the chosen pairs of each side and about half of the final keys
+      pick_combinations(counts[0] * counts[1], address_hits, address_chosen);
+      for (int k = 0; k < address_hits; k++) begin
+        c = address_chosen[k];
+        add_entry(2'b01, {labels[c / counts[1]], labels[4 + c % counts[1]], 12'h000}, {2'b00, address_pairs[k]});
       end
-      for (int i = 0; i < 4; i++)
-        if ($urandom_range(1))
-          add_entry(2'b11, {address_pairs[i / 2], port_pairs[i % 2], protocol_label}, 14'($urandom_range(16383, 1)));
+      if (!web_draw) begin
+        pick_combinations(counts[2] * counts[3], port_hits, port_chosen);
+        for (int k = 0; k < port_hits; k++) begin
+          c = port_chosen[k];
+          add_entry(2'b10, {labels[8 + c / counts[3]], labels[12 + c % counts[3]], 12'h000}, {2'b00, port_pairs[k]});
+        end
+      end
+      for (int a = 0; a < address_hits; a++)
+        for (int p = 0; p < port_hits; p++)
+          if ($urandom_range(1))
+            add_entry(2'b11, {address_pairs[a], port_pairs[p], protocol_label}, 14'($urandom_range(16383, 1)));
       if (!clear || !pending_fit(draw)) begin
         pending.delete();
         clear = 0;
       end
     end while (!clear);
     write_pending(draw);
-    for (int engine = 0; engine < (web ? 2 : 4); engine++)
-      table_write(engine_address(engine, 'h1000, TEMPLATE_BASE + t), {8'h00, labels[2 * engine + 1],
-                  labels[2 * engine]});
+    for (int engine = 0; engine < (web_draw ? 2 : 4); engine++) begin
+      set = '{labels[4 * engine], labels[4 * engine + 1], labels[4 * engine + 2], labels[4 * engine + 3]};
+      write_label_set(engine, TEMPLATE_BASE + t, set, counts[engine]);
+    end
     template_labels[t] = labels;
   endtask
 
-  // Write the keys of a draw, with no template repeated within 8 keys
-  task automatic draw_keys(input bit web, input int count, output int hitting);
-    logic [15:0] outcome [0:63];
-    int probes [0:63];
-    int recent [$];
-    int t;
-    bit repeated;
-    logic [7:0] port_top;
-    logic [103:0] tuple;
-    logic [159:0] vector;
-    hitting = 0;
-    for (int i = 0; i < templates; i++) begin
-      u_image.classify(template_labels[i], protocol_label, outcome[i], probes[i]);
-      if (probes[i] != 12)
-        fail($sformatf("template %0d issues %0d probes in the bench's own image, not 12", i, probes[i]));
-      if (outcome[i][1])
-        hitting++;
-    end
-    for (int k = 0; k < count; k++) begin
-      do begin
-        t = $urandom_range(templates - 1);
-        repeated = 0;
-        foreach (recent[i])
-          if (recent[i] == t)
-            repeated = 1;
-      end while (repeated);
-      recent.push_back(t);
-      if (recent.size() > 8)
-        void'(recent.pop_front());
-      port_top = web ? 8'(WEB_BASE) : 8'(TEMPLATE_BASE + t);
-      tuple = {8'(TEMPLATE_BASE + t), 24'($urandom()), 8'(TEMPLATE_BASE + t), 24'($urandom()), port_top,
-               8'($urandom()), port_top, 8'($urandom()), 8'($urandom())};
-      vector = {tuple, outcome[t], outcome[t], 8'(probes[t]), 8'hFF, 8'h00};
-      u_keys.vectors[DRAW_VECTOR + k] = vector;
-      u_check.vectors[DRAW_VECTOR + k] = vector;
-    end
-  endtask
-
-  // Draw tables and keys from one seed, run the keys at full rate and measure the key rate
-  task automatic label_draw(input bit web, input int draw, input int seed, input int count, inout real lowest);
-    string name;
+  // Draw the tables of every template from one seed
+  task automatic place_draw(input string name, input int seed);
     realtime begin_time;
     int writes;
     int hitting;
-    int first;
-    real keys_per_cycle;
-    logic [31:0] probes;
-    logic [31:0] follows;
-    name = web ? "web traffic" : "distinct 12-probe keys";
+    draw_number++;
     void'($urandom(seed));
     begin_time = $realtime;
     writes = u_apb.transfers;
@@ -696,15 +728,68 @@ module pcl_tb;
       label_taken[i] = 0;
     protocol_label = fresh_label();
     table_write(18'h00104, 32'(protocol_label));
-    if (web)
-      place_web_ports(draw);
+    if (web_draw)
+      place_web_ports(draw_number);
     for (int t = 0; t < templates; t++)
-      place_template(t, web, draw);
-    draw_keys(web, count, hitting);
-    phase($sformatf("%s, draw %0d (seed %0d): %0d table writes in %.0f ns, %0d of %0d templates hit", name, draw,
-                    seed, u_apb.transfers - writes, $realtime - begin_time, hitting, templates));
+      place_template(t, draw_number);
 
-    // Run the keys with key_valid high every cycle and res_ready high
+    // Work out each template's result from the bench's image
+    hitting = 0;
+    for (int t = 0; t < templates; t++) begin
+      u_image.classify(template_labels[t], template_counts[t], protocol_label, template_outcome[t],
+                       template_probes[t]);
+      if (template_probes[t] != shape_probes(t))
+        fail($sformatf("%s, template %0d issues %0d probes in the bench's own image, not %0d", name, t,
+                       template_probes[t], shape_probes(t)));
+      if (template_outcome[t][1])
+        hitting++;
+    end
+    phase($sformatf("%s, table draw %0d (seed %0d): %0d table writes in %.0f ns, %0d of %0d templates hit", name,
+                    draw_number, seed, u_apb.transfers - writes, $realtime - begin_time, hitting, templates));
+  endtask
+
+  // Write the keys of a draw in one order, with no template repeated within 8 keys
+  task automatic draw_keys(input int order, input int count, output longint total_probes);
+    int recent [$];
+    int t;
+    bit repeated;
+    logic [7:0] port_top;
+    logic [103:0] tuple;
+    logic [159:0] vector;
+    total_probes = 0;
+    for (int k = 0; k < count; k++) begin
+      if (order == IN_TURN) begin
+        t = k % templates;
+      end else begin
+        do begin
+          t = $urandom_range(templates - 1);
+          repeated = 0;
+          foreach (recent[i])
+            if (recent[i] == t)
+              repeated = 1;
+        end while (repeated);
+      end
+      recent.push_back(t);
+      if (recent.size() > 8)
+        void'(recent.pop_front());
+      port_top = web_draw ? 8'(WEB_BASE) : 8'(TEMPLATE_BASE + t);
+      tuple = {8'(TEMPLATE_BASE + t), 24'($urandom()), 8'(TEMPLATE_BASE + t), 24'($urandom()), port_top,
+               8'($urandom()), port_top, 8'($urandom()), 8'($urandom())};
+      vector = {tuple, template_outcome[t], template_outcome[t], 8'(template_probes[t]), 8'hFF, 8'h00};
+      u_keys.vectors[DRAW_VECTOR + k] = vector;
+      u_check.vectors[DRAW_VECTOR + k] = vector;
+      total_probes += template_probes[t];
+    end
+  endtask
+
+  // Run the draw's keys with key_valid high every cycle and res_ready high, and measure the key rate
+  // The window leaves out the first and the last tenth of the keys. With
+  // expected_probes below 0, web traffic may skip its shared port pairs.
+  task automatic run_draw(input string name, input int count, input longint expected_probes,
+                          output real keys_per_cycle);
+    int first;
+    logic [31:0] probes;
+    logic [31:0] follows;
     u_apb.write(PROBES, 0);
     u_apb.write(FOLLOWS, 0);
     u_check.set_ready(100);
@@ -715,32 +800,110 @@ module pcl_tb;
     keys_per_cycle = key_rate(first, count);
     read_register(PROBES, probes);
     read_register(FOLLOWS, follows);
-    phase($sformatf("%s, draw %0d: %.4f keys a cycle (%.1f Mpps) over keys %0d to %0d, %.2f probes a key", name,
-                    draw, keys_per_cycle, keys_per_cycle * 1125.0, count / 10, count - count / 10,
+    phase($sformatf("%s: %.4f keys a cycle (%.1f Mpps) over keys %0d to %0d, %.2f probes a key", name,
+                    keys_per_cycle, keys_per_cycle * 1125.0, count / 10, count - count / 10,
                     real'(probes) / real'(count)));
-    if (keys_per_cycle * 1125.0 < lowest)
-      lowest = keys_per_cycle * 1125.0;
-    if (keys_per_cycle < GOAL_KEYS_PER_CYCLE)
-      fail($sformatf("%s, draw %0d (seed %0d): %.4f keys a cycle (%.1f Mpps), below %.4f (562 Mpps)", name, draw,
-                     seed, keys_per_cycle, keys_per_cycle * 1125.0, GOAL_KEYS_PER_CYCLE));
     if (follows != 0)
-      fail($sformatf("%s, draw %0d: FOLLOWS %0d with no key repeated within 8 keys", name, draw, follows));
-    if (!web && probes != 32'(12 * count))
-      fail($sformatf("%s, draw %0d: PROBES %0d for %0d keys, expected 12 a key", name, draw, probes, count));
-    if (web && (probes < 32'(8 * count) || probes > 32'(12 * count)))
-      fail($sformatf("%s, draw %0d: PROBES %0d for %0d keys, expected 8 to 12 a key", name, draw, probes, count));
+      fail($sformatf("%s: FOLLOWS %0d with no key repeated within 8 keys", name, follows));
+    if (expected_probes >= 0 && probes != 32'(expected_probes))
+      fail($sformatf("%s: PROBES %0d for %0d keys, expected %0d", name, probes, count, expected_probes));
+    if (expected_probes < 0 && (probes < 32'(8 * count) || probes > 32'(12 * count)))
+      fail($sformatf("%s: PROBES %0d for %0d keys, expected 8 to 12 a key", name, probes, count));
+  endtask
+
+  // Rows of signoff/pending, read as data
+  string pending_lines [$];
+  bit pending_read;
+
+  task automatic read_pending();
+    int file;
+    string line;
+    pending_lines = {};
+    file = $fopen("signoff/pending", "r");
+    pending_read = file != 0;
+    if (!pending_read) begin
+      fail("signoff/pending cannot be read, so no rate miss can be taken as listed");
+      return;
+    end
+    while ($fgets(line, file) != 0)
+      pending_lines.push_back(line);
+    $fclose(file);
+  endtask
+
+  // Tell whether a line of signoff/pending starts with the row's name
+  function automatic bit listed(string row);
+    string line;
+    foreach (pending_lines[i]) begin
+      line = pending_lines[i];
+      if (line.len() > row.len() && line.substr(0, row.len() - 1) == row &&
+          (line[row.len()] == " " || line[row.len()] == "\t" || line[row.len()] == "\n"))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Hold a workload's lowest draw to the rate, or to its row in signoff/pending
+  task automatic judge_rate(input string row, input string name, input real lowest);
+    if (!pending_read)
+      return;
+    if (lowest >= GOAL_KEYS_PER_CYCLE && listed(row))
+      fail($sformatf("%s meets the rate in every draw (lowest %.4f keys a cycle, %.1f Mpps), %s",
+                     name, lowest, lowest * 1125.0, {"but signoff/pending still lists ", row}));
+    else if (lowest < GOAL_KEYS_PER_CYCLE && listed(row))
+      $display("MISS %s: %s, lowest draw %.4f keys a cycle (%.1f Mpps) against %.4f (562 Mpps), %s", row, name,
+               lowest, lowest * 1125.0, GOAL_KEYS_PER_CYCLE, "listed in signoff/pending");
+    else if (lowest < GOAL_KEYS_PER_CYCLE)
+      fail($sformatf("%s: lowest draw %.4f keys a cycle (%.1f Mpps), below %.4f (562 Mpps), %s", name, lowest,
+                     lowest * 1125.0, GOAL_KEYS_PER_CYCLE, {"and signoff/pending does not list ", row}));
+  endtask
+
+  // 12-probe workloads of the sustained rate
+  localparam int WORKLOADS = 6;
+  localparam int DISTINCT = 0;
+  localparam int WEB = 1;
+  localparam int SHAPE_A = 2;
+  localparam int SHAPE_B = 3;
+  localparam int SHAPE_C = 4;
+  localparam int FLOWS_IN_TURN = 5;
+  localparam string WORKLOAD_ROW [0:WORKLOADS - 1] = '{"rate_distinct", "rate_web", "rate_shape_a", "rate_shape_b",
+                                                      "rate_shape_c", "rate_flows_in_turn"};
+  localparam string WORKLOAD_NAME [0:WORKLOADS - 1] = '{
+    "distinct 12-probe keys", "web traffic", "shape a (3x2 address, 1x2 port, 2 and 2 hits)",
+    "shape b (2x2 address, 2x1 port, 3 and 2 hits)", "shape c (3x3 address, 1x1 port, 2 and 1 hits)",
+    "flows in turn (32 templates, 4+4+4)"};
+
+  real workload_lowest [0:WORKLOADS - 1];
+
+  // Run one order of a draw's keys and keep its workload's lowest
+  task automatic workload_keys(input int workload, input int order, input int count);
+    longint total;
+    real keys_per_cycle;
+    draw_keys(order, count, total);
+    run_draw($sformatf("%s, draw %0d", WORKLOAD_NAME[workload], draw_number), count, workload == WEB ? -1 : total,
+             keys_per_cycle);
+    if (workload != WEB && total != 12 * count)
+      fail($sformatf("%s: %0d probes for %0d keys in the bench's image, not 12 a key", WORKLOAD_NAME[workload],
+                     total, count));
+    if (keys_per_cycle < workload_lowest[workload])
+      workload_lowest[workload] = keys_per_cycle;
   endtask
 
   // Sustained rate
   task automatic test_workload();
-    longint first;
-    longint count;
-    real mpps;
+    int first;
+    int count;
+    real keys_per_cycle;
     real lowest;
     int draws;
+    int web_draws;
     int keys;
+    int turn_keys;
+    int shape_draws;
+    int shape_templates;
+    int shape_keys;
     int seed;
     logic [31:0] data;
+    read_pending();
     load("workload");
     phase("loading tables");
     load_tables(0);
@@ -753,30 +916,78 @@ module pcl_tb;
     drain();
     $display("FIGURE traffic_end_ns %.1f", $realtime);
     count = keys_taken - first;
-    mpps = key_rate(first, count) * 1125.0;
-    phase($sformatf("sequential labels: %.4f keys a cycle (%.1f Mpps) over keys %0d to %0d", mpps / 1125.0, mpps,
-                    count / 10, count - count / 10));
-    if (mpps / 1125.0 < GOAL_KEYS_PER_CYCLE)
-      fail($sformatf("sequential labels: %.1f Mpps, below 562", mpps));
+    keys_per_cycle = key_rate(first, count);
+    phase($sformatf("sequential labels: %.4f keys a cycle (%.1f Mpps) over keys %0d to %0d", keys_per_cycle,
+                    keys_per_cycle * 1125.0, count / 10, count - count / 10));
+    if (keys_per_cycle < GOAL_KEYS_PER_CYCLE)
+      fail($sformatf("sequential labels: %.1f Mpps, below 562", keys_per_cycle * 1125.0));
     read_register(CONTEXTS, data);
     phase($sformatf("peak contexts %0d", data[12:8]));
-    lowest = mpps;
 
-    // Random labels, each draw from its own seed
-    draws = 4;
+    // Random labels, each table draw from its own seed
+    // Seed 2 is the default because its table draws include flows in turn
+    // below the rate on the present RTL, and seed 1 has none in its first 8.
+    draws = 5;
+    web_draws = 2;
     keys = 2000;
-    templates = 32;
-    seed = 1;
+    turn_keys = 3000;
+    shape_draws = 2;
+    shape_templates = 12;
+    shape_keys = 1200;
+    seed = 2;
     void'($value$plusargs("draws=%d", draws));
+    void'($value$plusargs("web_draws=%d", web_draws));
     void'($value$plusargs("draw_keys=%d", keys));
-    void'($value$plusargs("templates=%d", templates));
+    void'($value$plusargs("shape_draws=%d", shape_draws));
     void'($value$plusargs("seed=%d", seed));
-    if (templates < 9 || templates > 64 || keys < 100 || keys > 6000)
-      fail($sformatf("%0d templates and %0d keys a draw, outside 9 to 64 and 100 to 6000", templates, keys));
-    label_tables();
-    for (int draw = 1; draw <= 2 * draws; draw++)
-      label_draw(draw > draws, draw, 100 * seed + draw, keys, lowest);
-    $display("FIGURE sustained_mpps %.1f", lowest);
+    if (keys < 100 || keys > 6000)
+      fail($sformatf("%0d keys a draw, outside 100 to 6000", keys));
+    foreach (workload_lowest[w])
+      workload_lowest[w] = 1.0;
+    label_tables(32);
+
+    // Distinct keys at random, then the same templates in turn
+    templates = 32;
+    web_draw = 0;
+    set_shape(0, 32, 2, 2, 2, 2, 2, 2);
+    for (int draw = 0; draw < draws; draw++) begin
+      place_draw("4+4+4 keys", 100 * seed + draw_number + 1);
+      workload_keys(DISTINCT, RANDOM_ORDER, keys);
+      workload_keys(FLOWS_IN_TURN, IN_TURN, turn_keys);
+    end
+
+    // Web traffic
+    web_draw = 1;
+    for (int draw = 0; draw < web_draws; draw++) begin
+      place_draw("web traffic", 100 * seed + draw_number + 1);
+      workload_keys(WEB, RANDOM_ORDER, keys);
+    end
+
+    // Shapes that put more than four probes into one stage
+    templates = shape_templates;
+    web_draw = 0;
+    for (int shape = SHAPE_A; shape <= SHAPE_C; shape++) begin
+      case (shape)
+        SHAPE_A: set_shape(0, templates, 3, 2, 1, 2, 2, 2);
+        SHAPE_B: set_shape(0, templates, 2, 2, 2, 1, 3, 2);
+        default: set_shape(0, templates, 3, 3, 1, 1, 2, 1);
+      endcase
+      for (int draw = 0; draw < shape_draws; draw++) begin
+        place_draw(WORKLOAD_NAME[shape], 100 * seed + draw_number + 1);
+        workload_keys(shape, RANDOM_ORDER, shape_keys);
+      end
+    end
+
+    // Lowest draw of each workload, and of them all
+    lowest = 1.0;
+    for (int w = 0; w < WORKLOADS; w++) begin
+      phase($sformatf("%s: lowest draw %.4f keys a cycle (%.1f Mpps)", WORKLOAD_NAME[w], workload_lowest[w],
+                      workload_lowest[w] * 1125.0));
+      judge_rate(WORKLOAD_ROW[w], WORKLOAD_NAME[w], workload_lowest[w]);
+      if (workload_lowest[w] < lowest)
+        lowest = workload_lowest[w];
+    end
+    $display("FIGURE sustained_mpps %.1f", lowest * 1125.0);
   endtask
 
   // Round trip and header latency

@@ -93,42 +93,79 @@ module pcl_tb_bank_image;
     return -1;
   endfunction
 
-  // Classify a key from its two labels in each engine and its protocol label
-  // Every label set holds two labels and no overflow, so at most four pairs
-  // hit on each side and the overflow bit stays 0.
-  function automatic void classify(input logic [11:0] labels [0:7], input logic [11:0] protocol,
-                                   output logic [15:0] outcome, output int probes);
-    logic [11:0] address_hit [$];
+  // Classify a key from its label sets and its protocol label
+  // An engine's labels stand at 4 * engine + i, and every count is within
+  // its engine's cap, so only more than four address-pair hits set overflow.
+  function automatic void classify(input logic [11:0] labels [0:15], input int counts [0:3],
+                                   input logic [11:0] protocol, output logic [15:0] outcome, output int probes);
+    logic [11:0] pair_label [0:15];
+    logic [11:0] pair_rank [0:15];
+    bit pair_hit [0:15];
+    bit taken [0:15];
+    logic [11:0] kept [$];
     logic [11:0] port_hit [$];
     logic [13:0] result;
     logic [11:0] rank;
     logic [13:0] best_rule;
     logic [11:0] best_rank;
     bit hit;
-    address_hit = {};
+    int hits;
+    int best;
+
+    // Look up the address pairs by combination number
+    probes = 0;
+    hits = 0;
+    for (int c = 0; c < 16; c++) begin
+      pair_hit[c] = 0;
+      taken[c] = 0;
+    end
+    for (int i = 0; i < counts[0]; i++)
+      for (int j = 0; j < counts[1]; j++) begin
+        probes++;
+        pair_hit[4 * i + j] = lookup(2'b01, {labels[i], labels[4 + j], 12'h000}, result, rank);
+        pair_label[4 * i + j] = result[11:0];
+        pair_rank[4 * i + j] = rank;
+        if (pair_hit[4 * i + j])
+          hits++;
+      end
+
+    // Keep the four best, by priority and then by the lower combination number
+    kept = {};
+    for (int k = 0; k < 4; k++) begin
+      best = -1;
+      for (int c = 0; c < 16; c++)
+        if (pair_hit[c] && !taken[c] && (best < 0 || pair_rank[c] > pair_rank[best]))
+          best = c;
+      if (best >= 0) begin
+        taken[best] = 1;
+        kept.push_back(pair_label[best]);
+      end
+    end
+
+    // Look up the port pairs
     port_hit = {};
-    for (int i = 0; i < 2; i++)
-      for (int j = 0; j < 2; j++) begin
-        if (lookup(2'b01, {labels[i], labels[2 + j], 12'h000}, result, rank))
-          address_hit.push_back(result[11:0]);
-        if (lookup(2'b10, {labels[4 + i], labels[6 + j], 12'h000}, result, rank))
+    for (int i = 0; i < counts[2]; i++)
+      for (int j = 0; j < counts[3]; j++) begin
+        probes++;
+        if (lookup(2'b10, {labels[8 + i], labels[12 + j], 12'h000}, result, rank))
           port_hit.push_back(result[11:0]);
       end
-    probes = 8;
+
+    // Cross the kept pairs with the port-pair hits
     hit = 0;
     best_rule = '0;
     best_rank = '0;
-    foreach (address_hit[a])
+    foreach (kept[a])
       foreach (port_hit[p]) begin
         probes++;
-        if (lookup(2'b11, {address_hit[a], port_hit[p], protocol}, result, rank) &&
+        if (lookup(2'b11, {kept[a], port_hit[p], protocol}, result, rank) &&
             (!hit || rank > best_rank || (rank == best_rank && result < best_rule))) begin
           best_rule = result;
           best_rank = rank;
           hit = 1;
         end
       end
-    outcome = {best_rule, hit, 1'b0};
+    outcome = {best_rule, hit, hits > 4};
   endfunction
 
   // Classify a key with four labels in each address engine and one in each port engine
