@@ -458,10 +458,14 @@ module pcl_tb;
   // Key orders
   localparam int RANDOM_ORDER = 0;
   localparam int IN_TURN = 1;
+  localparam int MIX_SPACED = 2;
+  localparam int MIX_RUNS = 3;
+  localparam int MIX_RANDOM = 4;
 
   pcl_tb_bank_image u_image ();
 
   int templates;
+  int full_templates;
   bit web_draw;
   int draw_number;
   int template_counts [0:63][0:3];
@@ -749,10 +753,15 @@ module pcl_tb;
   endtask
 
   // Write the keys of a draw in one order, with no template repeated within 8 keys
+  // In the mix orders templates below full_templates give the full keys and
+  // the rest the light ones.
   task automatic draw_keys(input int order, input int count, output longint total_probes);
     int recent [$];
     int t;
+    int first;
+    int last;
     bit repeated;
+    bit full;
     logic [7:0] port_top;
     logic [103:0] tuple;
     logic [159:0] vector;
@@ -761,8 +770,19 @@ module pcl_tb;
       if (order == IN_TURN) begin
         t = k % templates;
       end else begin
+        first = 0;
+        last = templates - 1;
+        if (order != RANDOM_ORDER) begin
+          case (order)
+            MIX_SPACED: full = k % 11 == 0 || k % 11 == 4 || k % 11 == 8;
+            MIX_RUNS: full = k % 11 < 3;
+            default: full = $urandom_range(10) < 3;
+          endcase
+          first = full ? 0 : full_templates;
+          last = full ? full_templates - 1 : templates - 1;
+        end
         do begin
-          t = $urandom_range(templates - 1);
+          t = $urandom_range(last, first);
           repeated = 0;
           foreach (recent[i])
             if (recent[i] == t)
@@ -1037,29 +1057,109 @@ module pcl_tb;
   endtask
 
   // Mix of 36-probe and 3-probe keys
+  localparam int MIX_FULL_TEMPLATES = 9;
+  localparam int MIX_TEMPLATES = 20;
+
+  function automatic string order_name(int order);
+    case (order)
+      MIX_SPACED: return "spaced three in every eleven";
+      MIX_RUNS: return "three in a run in every eleven";
+      default: return "at random, three in eleven on average";
+    endcase
+  endfunction
+
   task automatic test_mix();
-    longint first;
-    longint count;
+    int first;
+    int count;
+    int tables;
+    int keys;
+    int seed;
+    int worst;
+    longint total;
+    real keys_per_cycle;
+    real order_lowest [MIX_SPACED:MIX_RANDOM];
+    real highest;
     logic [31:0] data;
+    read_pending();
     load("mix");
     phase("loading tables");
     load_tables(0);
     u_apb.write(CONTEXTS, 0);
-    phase("36-probe and 3-probe keys, 12 probes on average");
+    phase("36-probe and 3-probe keys with consecutive labels, 12 probes on average");
     u_check.set_ready(100);
     first = keys_taken;
     u_keys.queue_segment(0);
     drain();
     count = keys_taken - first;
     read_register(CONTEXTS, data);
-    phase($sformatf("mix rate %.1f Mpps over keys %0d to %0d, peak contexts %0d", key_rate(first, count) * 1125.0,
-                    count / 10, count - count / 10, data[12:8]));
+    keys_per_cycle = key_rate(first, count);
+    phase($sformatf("consecutive labels: %.4f keys a cycle (%.1f Mpps), peak contexts %0d", keys_per_cycle,
+                    keys_per_cycle * 1125.0, data[12:8]));
 
     phase("full keys with equal pair priorities, three light keys queued behind each");
     first = u_check.received;
     u_keys.queue_segment(1);
     drain();
     phase($sformatf("%0d results checked", u_check.received - first));
+
+    // Random labels: nine full templates (4x4 address, 2x2 port, 4 and 4 hits) and eleven light ones
+    tables = 2;
+    keys = 1500;
+    seed = 1;
+    void'($value$plusargs("mix_tables=%d", tables));
+    void'($value$plusargs("mix_keys=%d", keys));
+    void'($value$plusargs("seed=%d", seed));
+    if (keys < 110 || keys > 6000)
+      fail($sformatf("%0d mix keys a table, outside 110 to 6000", keys));
+    templates = MIX_TEMPLATES;
+    full_templates = MIX_FULL_TEMPLATES;
+    web_draw = 0;
+    set_shape(0, MIX_FULL_TEMPLATES, 4, 4, 2, 2, 4, 4);
+    set_shape(MIX_FULL_TEMPLATES, MIX_TEMPLATES - MIX_FULL_TEMPLATES, 1, 1, 1, 1, 1, 1);
+    label_tables(MIX_TEMPLATES);
+    foreach (order_lowest[order])
+      order_lowest[order] = 1.0;
+    highest = 0.0;
+    for (int draw = 0; draw < tables; draw++) begin
+      place_draw("36/3 mix", 100 * seed + draw_number + 1);
+      for (int order = MIX_SPACED; order <= MIX_RANDOM; order++) begin
+        draw_keys(order, keys, total);
+        run_draw($sformatf("mix, table draw %0d, full keys %s", draw_number, order_name(order)), keys, total,
+                 keys_per_cycle);
+        if (total < 11 * keys || total > 13 * keys)
+          fail($sformatf("mix: %0d probes for %0d keys in the bench's image, not about 12 a key", total, keys));
+        if (keys_per_cycle < order_lowest[order])
+          order_lowest[order] = keys_per_cycle;
+        if (keys_per_cycle > highest)
+          highest = keys_per_cycle;
+      end
+    end
+
+    // Lowest of each order, and the worst order as the figure
+    worst = MIX_SPACED;
+    for (int order = MIX_SPACED; order <= MIX_RANDOM; order++) begin
+      phase($sformatf("mix, full keys %s: lowest draw %.4f keys a cycle (%.1f Mpps)", order_name(order),
+                      order_lowest[order], order_lowest[order] * 1125.0));
+      if (order_lowest[order] < order_lowest[worst])
+        worst = order;
+    end
+    phase($sformatf("mix: worst order full keys %s, %.4f keys a cycle (%.1f Mpps)", order_name(worst),
+                    order_lowest[worst], order_lowest[worst] * 1125.0));
+    $display("FIGURE mix_mpps %.1f", order_lowest[worst] * 1125.0);
+
+    // The mix is a listed miss, so a draw that meets the rate means that its row must go
+    if (!pending_read)
+      return;
+    if (!listed("mix_rate"))
+      fail($sformatf("mix: %.1f Mpps in the worst order, below 562, and mix_rate is not in signoff/pending",
+                     order_lowest[worst] * 1125.0));
+    else if (highest >= GOAL_KEYS_PER_CYCLE)
+      fail($sformatf("mix: a draw meets the rate at %.4f keys a cycle, but signoff/pending still lists mix_rate",
+                     highest));
+    else
+      $display("MISS mix_rate: 36/3 mix, worst order full keys %s, lowest draw %.4f keys a cycle (%.1f Mpps) %s",
+               order_name(worst), order_lowest[worst], order_lowest[worst] * 1125.0,
+               "against 0.4996 (562 Mpps), listed in signoff/pending");
   endtask
 
   // Probes of a segment in which every key after the first skips its shared pairs
