@@ -1800,21 +1800,31 @@ module pcl_tb;
   int transfer_core_cycles [0:KINDS - 1];
   bit cycle_hit [0:MOST_CORE_CYCLES - 1];
 
+  // Row of the bank write, shared with a live final rule
+  // The write goes to the empty entry's word without the kind, so neither
+  // value changes a result, and a key that hits the live entry shows whether
+  // the rest of the row survived a reset in mid-write.
+  int live_row;
+  int live_key;
+  int written_word;
+  logic [31:0] live_words [0:3];
+  bit protocol_live;
+
+  function automatic logic [17:0] row_word(int word);
+    return 18'h10000 + 18'(16 * live_row + 4 * word);
+  endfunction
+
   function automatic logic [17:0] kind_address(int kind);
     case (kind)
       0: return SPARE_WORD;
-      1, 2: return BANK_SPARE_WORD;
+      1: return row_word(written_word);
+      2: return BANK_SPARE_WORD;
       default: return CTRL;
     endcase
   endfunction
 
   function automatic bit kind_writes(int kind);
     return kind < 2;
-  endfunction
-
-  // Both bank kinds use one word, so they share its value
-  function automatic int word_of(int kind);
-    return kind == 2 ? 1 : kind;
   endfunction
 
   function automatic logic [31:0] fresh(logic [31:0] old);
@@ -1837,10 +1847,106 @@ module pcl_tb;
   task automatic prepare(int kind);
     if (kind == 3) begin
       u_apb.write(CTRL, 32'h3);
-      word_value[word_of(kind)] = 32'h3;
+      word_value[kind] = 32'h3;
     end else if (!kind_writes(kind)) begin
-      word_value[word_of(kind)] = fresh(word_value[word_of(kind)]);
-      u_apb.write(kind_address(kind), word_value[word_of(kind)]);
+      word_value[kind] = fresh(word_value[kind]);
+      u_apb.write(kind_address(kind), word_value[kind]);
+    end
+  endtask
+
+  // Find a final rule that a sweep key hits and that has the other entry of its row empty
+  task automatic find_live_row();
+    logic [15:0] expected;
+    logic [63:0] entry;
+    int spare_row;
+    spare_row = int'(BANK_SPARE_WORD - 18'h10000) / 16;
+    live_row = -1;
+    image_of_vectors();
+    for (int index = 0; index < u_keys.segment_count[0] && live_row < 0; index++) begin
+      expected = u_keys.vectors[u_keys.segment_first[0] + index][55:40];
+      if (!expected[1])
+        continue;
+      for (int row = 0; row < 12 * 256 && live_row < 0; row++)
+        for (int slot = 0; slot < 2; slot++) begin
+          entry = {u_image.words[4 * row + 2 * slot + 1], u_image.words[4 * row + 2 * slot]};
+          if (row != spare_row && entry[63:62] == 2'b11 && entry[25:12] == expected[15:2] &&
+              u_image.words[4 * row + 2 - 2 * slot] == '0 && u_image.words[4 * row + 3 - 2 * slot] == '0) begin
+            live_row = row;
+            live_key = u_keys.segment_first[0] + index;
+            written_word = 2 - 2 * slot;
+          end
+        end
+    end
+    if (live_row < 0) begin
+      fail("no final rule of the sweep tables shares its row with an empty entry");
+      live_row = 0;
+      live_key = u_keys.segment_first[0];
+      written_word = 0;
+    end
+
+    // Clear the empty entry's kind word, since the SRAM starts with random contents
+    u_apb.write(row_word(written_word + 1), 32'h0);
+    for (int w = 0; w < 4; w++) begin
+      u_apb.read(row_word(w), live_words[w]);
+      if (w != written_word && live_words[w] !== u_image.words[4 * live_row + w])
+        fail($sformatf("row word %0d reads 0x%08h before the sweep, expected 0x%08h", w, live_words[w],
+                       u_image.words[4 * live_row + w]));
+    end
+    protocol_live = 0;
+    phase($sformatf("bank write to bank %0d row %0d word %0d, beside the rule of key %0d", live_row / 256,
+                    live_row % 256, written_word, live_key));
+  endtask
+
+  // Write protocol entry 0 again after a core reset
+  task automatic restore_protocol();
+    u_apb.write(u_apb.ops[u_apb.segment_first[0]][49:32], u_apb.ops[u_apb.segment_first[0]][31:0]);
+    u_apb.write(u_apb.ops[u_apb.segment_first[0] + 1][49:32], u_apb.ops[u_apb.segment_first[0] + 1][31:0]);
+  endtask
+
+  // Check the rest of the live row, and classify its key while the words are read
+  // A hit with the right rule proves every bit of the live entry but its
+  // priority, so its kind word is left to the key.
+  task automatic check_live_row(input string where);
+    logic [31:0] data;
+    int errors_before;
+    longint target;
+    int count;
+    bit damaged;
+    damaged = 0;
+    if (!protocol_live)
+      restore_protocol();
+    protocol_live = 1;
+    errors_before = u_check.errors;
+    target = u_check.received + 1;
+    fork
+      begin
+        u_keys.queue_key(live_key);
+        count = 0;
+        while (u_check.received < target && count < 200) begin
+          @(posedge clk);
+          count++;
+        end
+        if (u_check.received < target)
+          fail($sformatf("%s: no result for the key of the written row", where));
+        else if (u_check.errors != errors_before)
+          fail($sformatf("%s: the key of the written row was answered wrongly", where));
+        damaged |= u_check.received < target || u_check.errors != errors_before;
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (w == written_word || w == 3 - written_word)
+          continue;
+        u_apb.read(row_word(w), data);
+        if (data !== live_words[w])
+          fail($sformatf("%s: row word %0d reads 0x%08h, expected 0x%08h", where, w, data, live_words[w]));
+        damaged |= data !== live_words[w];
+      end
+    join
+
+    // Rewrite a damaged row, each kind word after its entry's other word, so that every later point is judged alone
+    if (damaged) begin
+      u_apb.write(row_word(written_word ^ 1), live_words[written_word ^ 1]);
+      u_apb.write(row_word(written_word ^ 2), live_words[written_word ^ 2]);
+      u_apb.write(row_word(written_word ^ 3), live_words[written_word ^ 3]);
     end
   endtask
 
@@ -1887,7 +1993,7 @@ module pcl_tb;
     if (kind_writes(kind))
       u_apb.read(kind_address(kind), seen);
     else
-      seen = word_value[word_of(kind)];
+      seen = word_value[kind];
   endtask
 
   // Assert a reset at one point of a transfer
@@ -1912,7 +2018,7 @@ module pcl_tb;
     string where;
     address = kind_address(kind);
     prepare(kind);
-    old_value = word_value[word_of(kind)];
+    old_value = word_value[kind];
     new_value = kind_writes(kind) ? fresh(old_value) : old_value;
     u_apb.check_limit = 0;
     fork
@@ -1937,6 +2043,8 @@ module pcl_tb;
       end
     join
     completed = u_apb.done_time;
+    if (which & 1)
+      protocol_live = 0;
     index = cycle < 0 ? first_edge - setup_core_edge : first_edge - setup_edge;
     if (index >= 0 && index < MOST_CORE_CYCLES)
       cycle_hit[index] = 1;
@@ -1959,10 +2067,12 @@ module pcl_tb;
         fail($sformatf("%s: word reads 0x%08h, neither 0x%08h nor 0x%08h", where, seen, old_value, new_value));
       else if (!error && seen !== new_value)
         fail($sformatf("%s: write completed without pslverr but was not made", where));
-      word_value[word_of(kind)] = seen;
+      word_value[kind] = seen;
     end else if (!error && data !== old_value) begin
       fail($sformatf("%s: read gave 0x%08h without pslverr, expected 0x%08h", where, data, old_value));
     end
+    if (kind == 1)
+      check_live_row(where);
   endtask
 
   // Sweep a reset over every core cycle of a transfer
@@ -2011,7 +2121,7 @@ module pcl_tb;
     string where;
     address = kind_address(kind);
     prepare(kind);
-    old_value = word_value[word_of(kind)];
+    old_value = word_value[kind];
     new_value = kind_writes(kind) ? fresh(old_value) : old_value;
     u_apb.check_limit = 0;
     @(posedge pclk);
@@ -2029,6 +2139,8 @@ module pcl_tb;
       end
     join
     after = setup_apb_edge - release_edge;
+    if (which & 1)
+      protocol_live = 0;
     u_apb.check_limit = 1;
     settle(which);
     read_back(kind, seen);
@@ -2062,7 +2174,7 @@ module pcl_tb;
     if (kind_writes(kind)) begin
       if (seen !== old_value && seen !== new_value)
         fail($sformatf("%s: word reads 0x%08h, neither 0x%08h nor 0x%08h", where, seen, old_value, new_value));
-      word_value[word_of(kind)] = seen;
+      word_value[kind] = seen;
     end
   endtask
 
@@ -2178,14 +2290,15 @@ module pcl_tb;
     phase($sformatf("key_ready rose %0d cycles after rst_n rose", ready_rise_cycles));
 
     // Time each transfer undisturbed
+    find_live_row();
     word_value[0] = 32'h0F0F_0F0F;
     word_value[1] = 32'h5A5A_0000;
     word_value[2] = 32'h5A5A_0000;
     u_apb.write(SPARE_WORD, word_value[0]);
-    u_apb.write(BANK_SPARE_WORD, word_value[1]);
+    u_apb.write(kind_address(1), word_value[1]);
     for (int kind = 0; kind < KINDS; kind++) begin
       prepare(kind);
-      u_apb.transfer(kind_writes(kind), kind_address(kind), word_value[word_of(kind)], 4'hF, unused, error, cycles);
+      u_apb.transfer(kind_writes(kind), kind_address(kind), word_value[kind], 4'hF, unused, error, cycles);
       transfer_core_cycles[kind] = done_core_edge - setup_core_edge;
       phase($sformatf("%s: %0d pclk cycles, %0d core cycles from its setup edge", kind_name[kind], cycles,
                       transfer_core_cycles[kind]));
@@ -2193,12 +2306,10 @@ module pcl_tb;
         fail($sformatf("%s: pslverr %b, %0d core cycles", kind_name[kind], error, transfer_core_cycles[kind]));
     end
 
-    // Leave the bank write to the release cases, since the bank read takes the same path
     phase("each reset alone and both at 20 ns, asserted in every core cycle of a transfer");
     for (int which = 1; which <= 3; which++)
       for (int kind = 0; kind < KINDS; kind++)
-        if (kind != 1)
-          sweep_transfer(kind, which, 0.0, 1);
+        sweep_transfer(kind, which, 0.0, 1);
 
     phase("both resets at 20 ns, one asserted 7.3 ns after the other");
     sweep_transfer(0, 3, 7.3, 3);
@@ -2224,8 +2335,7 @@ module pcl_tb;
     // Restore only the protocol entry, so that the keys also show that no reset touched a table
     phase("traffic after the sweeps, tables kept through every reset");
     u_apb.write(CTRL, 32'h1);
-    u_apb.write(u_apb.ops[u_apb.segment_first[0]][49:32], u_apb.ops[u_apb.segment_first[0]][31:0]);
-    u_apb.write(u_apb.ops[u_apb.segment_first[0] + 1][49:32], u_apb.ops[u_apb.segment_first[0] + 1][31:0]);
+    restore_protocol();
     u_keys.queue_segment(0);
     drain();
   endtask
