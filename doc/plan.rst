@@ -666,17 +666,21 @@ assertions are held off until the core reset has reached every register.
        ``rst_n`` alone. ``presetn`` alone in mid-traffic, and ``rst_n``
        alone right after writes of ``CTRL`` and a protocol entry. Each
        reset alone and both together, asserted in every core cycle of a
-       field-table write, a bank read and a ``CTRL`` read, from before the
-       setup edge to two cycles after completion, and both 7.3 ns apart in
-       every third cycle of the write. A bank write and a ``CTRL`` read
-       started in every ``pclk`` cycle from one before to five after a
-       release, at two phases of the reset.
+       field-table write, a bank write (row read and row write included), a
+       bank read and a ``CTRL`` read, from before the setup edge to two
+       cycles after completion, and both 7.3 ns apart in every third cycle
+       of the field-table write. The bank write goes to the empty entry of
+       a row whose other entry holds a final rule of the loaded tables. A
+       bank write and a ``CTRL`` read started in every ``pclk`` cycle from
+       one before to five after a release, at two phases of the reset.
      - The checks of ``sweep`` for every access, and a read without PSLVERR
-       returns its word. The next access completes without PSLVERR within 8
-       cycles, and the run fails if any core cycle of a transfer got no
-       reset. An access that starts in the first cycle after ``rst_n`` ends
-       with PSLVERR, one after ``presetn`` waits at most 3 cycles, and every
-       access runs normally once ``IDSTAT`` shows the core out of reset.
+       returns its word. After each bank write point the rest of the row
+       reads as before, and a key that hits the row's final rule gets it.
+       The next access completes without PSLVERR within 8 cycles, and the
+       run fails if any core cycle of a transfer got no reset. An access
+       that starts in the first cycle after ``rst_n`` ends with PSLVERR, one
+       after ``presetn`` waits at most 3 cycles, and every access runs
+       normally once ``IDSTAT`` shows the core out of reset.
        After power-up every register holds its reset value and every
        protocol entry is invalid. ``presetn`` changes neither ``CTRL`` nor
        the counters, and ``rst_n`` leaves both written words at their reset
