@@ -26,15 +26,17 @@ module pcl_sched_gen1 (
 );
 
   // Key 0 is the older key and places its probes first. Key 1, the younger,
-  // takes the lanes that key 0 leaves free.
-  logic [3:0]  slot [2];
-  logic [47:0] src [2];
-  logic [47:0] dst [2];
-  logic [2:0]  dst_count [2];
-  logic [23:0] port_src [2];
-  logic [23:0] port_dst [2];
-  logic [23:0] src_hash [2][4];
-  logic [23:0] dst_hash [2][4];
+  // takes the lanes that key 0 leaves free. The two keys are written through
+  // different clock gates, so their registers are packed arrays, which
+  // synthesis keeps as flip-flops rather than as a memory.
+  logic [1:0][3:0]       slot;
+  logic [1:0][47:0]      src;
+  logic [1:0][47:0]      dst;
+  logic [1:0][2:0]       dst_count;
+  logic [1:0][23:0]      port_src;
+  logic [1:0][23:0]      port_dst;
+  logic [1:0][3:0][23:0] src_hash;
+  logic [1:0][3:0][23:0] dst_hash;
   logic [4:0]  address_left [2];
   logic [3:0]  address_next [2];
   logic [3:0]  port_left [2];
@@ -104,8 +106,10 @@ module pcl_sched_gen1 (
       port_src[0] <= load_port_src;
       port_dst[0] <= load_port_dst;
       slot[0] <= load_slot;
-      src_hash[0] <= load_src_hash;
-      dst_hash[0] <= load_dst_hash;
+      for (int k = 0; k < 4; k++) begin
+        src_hash[0][k] <= load_src_hash[k];
+        dst_hash[0][k] <= load_dst_hash[k];
+      end
     end
   end
 
@@ -139,8 +143,10 @@ module pcl_sched_gen1 (
       port_src[1] <= load_port_src;
       port_dst[1] <= load_port_dst;
       slot[1] <= load_slot;
-      src_hash[1] <= load_src_hash;
-      dst_hash[1] <= load_dst_hash;
+      for (int k = 0; k < 4; k++) begin
+        src_hash[1][k] <= load_src_hash[k];
+        dst_hash[1][k] <= load_dst_hash[k];
+      end
     end
   end
 

@@ -23,12 +23,14 @@ module pcl_sched_gen2 (
 );
 
   // Key 0 is the older key and places its probes first. Key 1, the younger,
-  // takes the lanes that key 0 leaves free.
-  logic [3:0]  slot [2];
-  logic [47:0] pair [2];
-  logic [47:0] port [2];
-  logic [2:0]  port_count [2];
-  logic [11:0] proto [2];
+  // takes the lanes that key 0 leaves free. The two keys are written through
+  // different clock gates, so their registers are packed arrays, which
+  // synthesis keeps as flip-flops rather than as a memory.
+  logic [1:0][3:0]  slot;
+  logic [1:0][47:0] pair;
+  logic [1:0][47:0] port;
+  logic [1:0][2:0]  port_count;
+  logic [1:0][11:0] proto;
   logic [4:0]  left [2];
   logic [3:0]  next [2];
   logic [1:0]  pending;
