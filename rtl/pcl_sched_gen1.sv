@@ -40,6 +40,7 @@ module pcl_sched_gen1 (
   logic [4:0]  address_left [2];
   logic [3:0]  address_next [2];
   logic [3:0]  port_left [2];
+  logic [3:0]  younger_offset;
   logic [1:0]  pending;
   logic [1:0]  stay;
   logic        move;
@@ -183,25 +184,31 @@ module pcl_sched_gen1 (
   // Build the next eight address-pair probes from registers alone
   // The older key's remaining count is a register, so the key of each of
   // these probes is known at the edge and the free lanes only select among
-  // them by rank, as for a single key.
+  // them by rank, as for a single key. Both keys' probes are built side by
+  // side, and the key is chosen after the bank, so that the key select does
+  // not lengthen the hash and bank path.
   logic [56:0] upcoming [8];
 
   for (genvar j = 0; j < 8; j++) begin : g_upcoming
     logic        younger;
-    logic [3:0]  index;
-    logic [3:0]  pair;
-    logic [23:0] hash;
-    logic [11:0] src_label;
-    logic [11:0] dst_label;
+    logic [3:0]  pair [2];
+    logic [56:0] probe [2];
 
     assign younger = address_left[0] <= 5'(j);
-    assign index = younger ? address_next[1] + 4'(j) - address_left[0][3:0] : address_next[0] + 4'(j);
-    assign pair = pair_of(index, dst_count[younger]);
-    assign src_label = src[younger][12*pair[3:2] +: 12];
-    assign dst_label = dst[younger][12*pair[1:0] +: 12];
-    assign hash = src_hash[younger][pair[3:2]] ^ dst_hash[younger][pair[1:0]];
-    assign upcoming[j] = {1'b1, src_label, dst_label, 12'h000,
-                          hash[23:16], bank_of(hash[15:0]), slot[younger], pair};
+    assign pair[0] = pair_of(address_next[0] + 4'(j), dst_count[0]);
+    assign pair[1] = pair_of(younger_offset + 4'(j), dst_count[1]);
+
+    for (genvar i = 0; i < 2; i++) begin : g_key
+      logic [23:0] hash;
+
+      assign hash = src_hash[i][pair[i][3:2]] ^ dst_hash[i][pair[i][1:0]];
+      assign probe[i] = {1'b1, src[i][12*pair[i][3:2] +: 12], dst[i][12*pair[i][1:0] +: 12], 12'h000,
+                         hash[23:16], bank_of(hash[15:0]), slot[i], pair[i]};
+    end
+
+    // Choose by AND-OR rather than a multiplexer, which synthesis would
+    // fold back in front of the shared bank multiply
+    assign upcoming[j] = (probe[0] & {57{~younger}}) | (probe[1] & {57{younger}});
   end
 
   // Find the lanes open to address pairs: the free address lanes, then the
@@ -238,12 +245,11 @@ module pcl_sched_gen1 (
   for (genvar r = 0; r < 4; r++) begin : g_address_lane
     assign emit[r] = address_emit[r];
 
+    // Select by a decoded rank, so that the choice is one AND-OR level
     always_comb begin
-      emit_entry[r] = upcoming[0];
-      for (int k = 1; k <= r; k++) begin
-        if (rank[r] == 3'(k)) begin
-          emit_entry[r] = upcoming[k];
-        end
+      emit_entry[r] = '0;
+      for (int k = 0; k <= r; k++) begin
+        emit_entry[r] = emit_entry[r] | (upcoming[k] & {57{rank[r] == 3'(k)}});
       end
       emit_entry[r][56] = 1'b0;
     end
@@ -277,11 +283,9 @@ module pcl_sched_gen1 (
     );
 
     always_comb begin
-      spilled = upcoming[0];
-      for (int n = 1; n <= 4 + k; n++) begin
-        if (rank[4 + k] == 3'(n)) begin
-          spilled = upcoming[n];
-        end
+      spilled = '0;
+      for (int n = 0; n <= 4 + k; n++) begin
+        spilled = spilled | (upcoming[n] & {57{rank[4 + k] == 3'(n)}});
       end
     end
 
@@ -313,6 +317,9 @@ module pcl_sched_gen1 (
   assign load_younger = load & (stay[0] | stay[1]);
 
   // Track what is left of each key
+  // The younger key's next pair number less the older key's remaining count
+  // is kept in a register of its own, so that the younger key's probes are
+  // numbered with one add from registers.
   logic [4:0] load_address_left;
   logic [3:0] port_need;
 
@@ -328,6 +335,7 @@ module pcl_sched_gen1 (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      younger_offset <= '0;
       for (int i = 0; i < 2; i++) begin
         address_left[i] <= '0;
         address_next[i] <= '0;
@@ -346,6 +354,14 @@ module pcl_sched_gen1 (
         address_left[0] <= address_left[0] - older_emitted;
         address_next[0] <= address_next[0] + 4'(older_emitted);
         port_left[0] <= port_left[0] & ~port_taken[0];
+      end
+
+      if (load_older) begin
+        younger_offset <= '0;
+      end else if (load_younger) begin
+        younger_offset <= move ? 4'(younger_emitted) - address_left[1][3:0] : 4'(older_emitted) - address_left[0][3:0];
+      end else begin
+        younger_offset <= younger_offset + 4'(address_emitted);
       end
 
       if (load_younger) begin
@@ -375,6 +391,8 @@ module pcl_sched_gen1 (
         else $error("stage-1 generator holds two keys of class %0d", slot[0][2:0]);
       assert (pending[0] || !pending[1])
         else $error("stage-1 generator holds a younger key without an older one");
+      assert (!pending[1] || younger_offset == address_next[1] - address_left[0][3:0])
+        else $error("stage-1 younger offset %0d does not match its counts", younger_offset);
     end
   end
 

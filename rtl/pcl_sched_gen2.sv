@@ -33,6 +33,7 @@ module pcl_sched_gen2 (
   logic [1:0][11:0] proto;
   logic [4:0]  left [2];
   logic [3:0]  next [2];
+  logic [3:0]  younger_offset;
   logic [1:0]  pending;
   logic [1:0]  stay;
   logic        move;
@@ -187,20 +188,29 @@ module pcl_sched_gen2 (
   // next four probes is known at the edge
   logic [56:0] upcoming [4];
 
+  // Both keys' probes are built side by side, and the key is chosen after
+  // the bank, so that the key select does not lengthen the hash and bank path
   for (genvar j = 0; j < 4; j++) begin : g_upcoming
     logic        younger;
-    logic [3:0]  index;
-    logic [3:0]  which;
-    logic [35:0] key;
-    logic [23:0] hash;
+    logic [3:0]  which [2];
+    logic [56:0] probe [2];
 
     assign younger = left[0] <= 5'(j);
-    assign index = younger ? next[1] + 4'(j) - left[0][3:0] : next[0] + 4'(j);
-    assign which = pair_of(index, port_count[younger]);
-    assign key = {pair[younger][12*which[3:2] +: 12], port[younger][12*which[1:0] +: 12], proto[younger]};
-    assign hash = pair_hash[younger][which[3:2]] ^ port_hash[younger][which[1:0]] ^ proto_hash[younger];
+    assign which[0] = pair_of(next[0] + 4'(j), port_count[0]);
+    assign which[1] = pair_of(younger_offset + 4'(j), port_count[1]);
 
-    assign upcoming[j] = {1'b0, key, hash[23:16], bank_of(hash[15:0]), slot[younger], 4'h0};
+    for (genvar i = 0; i < 2; i++) begin : g_key
+      logic [35:0] key;
+      logic [23:0] hash;
+
+      assign key = {pair[i][12*which[i][3:2] +: 12], port[i][12*which[i][1:0] +: 12], proto[i]};
+      assign hash = pair_hash[i][which[i][3:2]] ^ port_hash[i][which[i][1:0]] ^ proto_hash[i];
+      assign probe[i] = {1'b0, key, hash[23:16], bank_of(hash[15:0]), slot[i], 4'h0};
+    end
+
+    // Choose by AND-OR rather than a multiplexer, which synthesis would
+    // fold back in front of the shared bank multiply
+    assign upcoming[j] = (probe[0] & {57{~younger}}) | (probe[1] & {57{younger}});
   end
 
   // Place them in the free lanes, in lane order
@@ -222,12 +232,11 @@ module pcl_sched_gen2 (
   for (genvar r = 0; r < 4; r++) begin : g_final
     assign emit[r] = lane_free[r] & (6'(rank[r]) < total);
 
+    // Select by a decoded rank, so that the choice is one AND-OR level
     always_comb begin
-      emit_entry[r] = upcoming[0];
-      for (int k = 1; k <= r; k++) begin
-        if (rank[r] == 3'(k)) begin
-          emit_entry[r] = upcoming[k];
-        end
+      emit_entry[r] = '0;
+      for (int k = 0; k <= r; k++) begin
+        emit_entry[r] = emit_entry[r] | (upcoming[k] & {57{rank[r] == 3'(k)}});
       end
     end
   end
@@ -258,13 +267,25 @@ module pcl_sched_gen2 (
   assign load_older = load & ~stay[0] & ~stay[1];
   assign load_younger = load & (stay[0] | stay[1]);
 
+  // The younger key's next probe number less the older key's remaining count
+  // is kept in a register of its own, so that the younger key's probes are
+  // numbered with one add from registers.
   always_ff @(posedge clk) begin
     if (rst) begin
+      younger_offset <= '0;
       for (int i = 0; i < 2; i++) begin
         left[i] <= '0;
         next[i] <= '0;
       end
     end else begin
+      if (load_older) begin
+        younger_offset <= '0;
+      end else if (load_younger) begin
+        younger_offset <= move ? 4'(younger_emitted) - left[1][3:0] : 4'(older_emitted) - left[0][3:0];
+      end else begin
+        younger_offset <= younger_offset + 4'(emitted);
+      end
+
       if (load_older) begin
         left[0] <= load_total;
         next[0] <= '0;
@@ -300,6 +321,8 @@ module pcl_sched_gen2 (
         else $error("stage-2 generator holds two keys of class %0d", slot[0][2:0]);
       assert (pending[0] || !pending[1])
         else $error("stage-2 generator holds a younger key without an older one");
+      assert (!pending[1] || younger_offset == next[1] - left[0][3:0])
+        else $error("stage-2 younger offset %0d does not match its counts", younger_offset);
     end
   end
 

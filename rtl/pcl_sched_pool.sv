@@ -213,7 +213,7 @@ module pcl_sched_pool (
     logic [2:0]        second;
     logic [1:0]        has_first;
     logic [2:0]        want_second;
-    logic              clash;
+    logic [2:0]        drop;
     logic [2:0]        asking;
 
     for (genvar g = 0; g < 3; g++) begin : g_group
@@ -245,19 +245,23 @@ module pcl_sched_pool (
     end
 
     // Let only the older of two address-pair winners of one class issue, so
-    // that the class's merge takes one new hit from each lane group
+    // that the class's merge takes one new hit from each lane group. The
+    // class and age terms come from registers, so only the lane winners
+    // remain on the pick path.
     always_comb begin
-      clash = 1'b0;
+      drop = '0;
       for (int i = 0; i < LEVELS; i++) begin
         for (int j = 0; j < LEVELS; j++) begin
-          clash = clash
-                | (winner[0][i] & winner[1][j] & entry[LEVELS*(4 + r) + j][56]
-                   & |(entry_class[LEVELS*r + i] & entry_class[LEVELS*(4 + r) + j]));
+          logic same;
+          same = entry[LEVELS*(4 + r) + j][56]
+               & |(entry_class[LEVELS*r + i] & entry_class[LEVELS*(4 + r) + j]);
+          drop[0] = drop[0] | (winner[0][i] & winner[1][j] & same & older[LEVELS*(4 + r) + j][LEVELS*r + i]);
+          drop[1] = drop[1] | (winner[0][i] & winner[1][j] & same & older[LEVELS*r + i][LEVELS*(4 + r) + j]);
         end
       end
     end
 
-    assign asking = request & ~{1'b0, clash & a_before_b, clash & ~a_before_b};
+    assign asking = request & ~drop;
 
     // Resolve both ports of the pair for one round of requests
     function automatic logic [2:0] choose(input logic [2:0] asking, input logic a_first);

@@ -122,8 +122,19 @@ module pcl_sched_slots #(
       logic ahead_low;
       logic ahead_high;
 
-      assign from_low = tag_valid[r] & tag_group[r] == 2'(g);
-      assign from_high = tag_valid[r + 4] & tag_group[r + 4] == 2'(g);
+      // Decode the port of each lane's return a cycle ahead, from the tag
+      // stage before the port's return register, so that the return paths
+      // start at a flip-flop
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          from_low <= 1'b0;
+          from_high <= 1'b0;
+        end else begin
+          from_low <= ahead_low;
+          from_high <= ahead_high;
+        end
+      end
+
       assign lane_valid[4*g + r] = from_low | from_high;
       assign lane_slot[4*g + r] = from_low ? tag_slot[r] : tag_slot[r + 4];
       assign lane_data[4*g + r] = from_low ? ret_data[r] : ret_data[r + 4];
@@ -154,8 +165,16 @@ module pcl_sched_slots #(
     logic [25:0] value [4];
     logic [3:0]  wins;
 
+    // Register each lane's membership a cycle ahead, like the port select
     for (genvar r = 0; r < 4; r++) begin : g_member
-      assign member[r] = lane_valid[8 + r] & lane_slot[8 + r][2:0] == 3'(c);
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          member[r] <= 1'b0;
+        end else begin
+          member[r] <= ahead_valid[8 + r] & ahead_slot[8 + r][2:0] == 3'(c);
+        end
+      end
+
       assign hit[r] = member[r] & lane_data[8 + r][28];
       assign value[r] = {lane_data[8 + r][25:12], lane_data[8 + r][11:0]};
     end
@@ -300,11 +319,21 @@ module pcl_sched_slots #(
     logic [3:0] arriving_wins_class [4];
     logic [15:0] class_key [4];
 
+    // Register the source of each merge input a cycle ahead, so that the
+    // class's compares do not wait for the tag decode
     for (genvar r = 0; r < 4; r++) begin : g_arriving
       logic direct;
 
-      assign direct = lane_valid[r] & lane_slot[r][2:0] == 3'(c);
-      assign moved[r] = lane_valid[12 + r] & lane_slot[12 + r][2:0] == 3'(c);
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          direct <= 1'b0;
+          moved[r] <= 1'b0;
+        end else begin
+          direct <= ahead_valid[r] & ahead_slot[r][2:0] == 3'(c);
+          moved[r] <= ahead_valid[12 + r] & ahead_slot[12 + r][2:0] == 3'(c);
+        end
+      end
+
       assign arriving_hit[r] = (direct & lane_data[r][28]) | (moved[r] & lane_data[12 + r][28]);
       assign ahead[r] = (ahead_valid[r] & ahead_slot[r][2:0] == 3'(c))
                       | (ahead_valid[12 + r] & ahead_slot[12 + r][2:0] == 3'(c));
@@ -753,6 +782,23 @@ module pcl_sched_slots #(
     end
 
     assign top[s] = top_stored;
+  end
+
+  // Check the lane decode made a cycle ahead against the tags
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int r = 0; r < 4; r++) begin
+          assert (lane_valid[4*g + r] == ((tag_valid[r] && tag_group[r] == 2'(g))
+                                          || (tag_valid[r + 4] && tag_group[r + 4] == 2'(g))))
+            else $error("lane %0d of group %0d decoded a cycle ahead does not match its tags", r, g);
+          if (lane_valid[4*g + r]) begin
+            assert (lane_slot[4*g + r] == ((tag_valid[r] && tag_group[r] == 2'(g)) ? tag_slot[r] : tag_slot[r + 4]))
+              else $error("lane %0d of group %0d takes the return of the wrong port", r, g);
+          end
+        end
+      end
+    end
   end
 
   // Check that every return finds its slot waiting for it
