@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and read only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
-plan against the requirements gave the cases S1 to S5, and the review of the
-larger scheduler gave T1 to T6 (see `Larger scheduler`_). The table keeps each
+plan against the requirements gave the cases S1 to S5, the review of the
+larger scheduler gave T1 to T6 (see `Larger scheduler`_), and the review of
+the two-key generators gave U1 to U9 (see `Two keys a generator`_). The table keeps each
 failing case, its severity, the fix, and the test or run that covers it. Run
 names are those of the testbench (``design.json``), and flow runs are
 recorded in ``runs/``.
@@ -273,3 +274,101 @@ printed by ``python3 model/sched_cycle.py --cases``.
        figure comes from a copy of it with the block added.
      - No run of the project. Run ``update`` checks results across writes,
        not the rate.
+
+Two keys a generator
+--------------------
+
+The generators were then given two keys each, the write ports went from four
+to eight a stage, and address pairs may take the spare port-pair lanes, so
+that 12-probe keys with more than four address pairs, and flows in turn,
+reach one key every two cycles (T1 and T4). The change was reviewed in the
+same way, on the requirements, the plan, the scheduler document and the
+cycle model with the change's options, before the RTL was judged. Rates are
+in keys a cycle, the lowest of 3 to 12 table draws of 3,000 keys.
+``--splits`` and ``--attempts`` are options of ``python3
+model/sched_cycle.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A stream whose address part repeats from a key within the four
+       recent keys, and whose port part repeats from another, issues only
+       final probes. Keys of 0 + 0 + 12 probes run at 0.312, 3 + 0 + 9 at
+       0.385, 4 + 0 + 8 at 0.396 and 0 + 4 + 8 at 0.409, about as before,
+       because four final lanes place at most 8 final probes in two cycles.
+     - serious
+     - None in this change. Eight final lanes would still leave 0 + 0 + 12
+       at 0.480. The rate is listed as missed for keys with more than 8
+       final probes, and for these streams.
+     - ``--splits`` (shared parts).
+   * - U2
+     - Splits the change leaves short: 12 + 0 + 0 (3x4 address labels, no
+       port pair) at 0.462, 2 + 4 + 6 and 4 + 2 + 6 at 0.492, and 9 + 2 + 1
+       at 0.4985. The spill rule lets a class issue at most four address
+       pairs a cycle, and the four final lanes issue one probe each.
+     - serious
+     - None within the merge of four new hits. A merge of eight would cost
+       about 3,200 cells a class and a rank level on the worst path.
+       Listed with its figures.
+     - ``--splits``. Bench run ``workload``, shape b (4 + 2 + 6), a listed
+       miss.
+   * - U3
+     - If a key of the class of the older key could enter while that key
+       places its last probe, both keys' returns meet on one write port
+       (in the 36/3 mix the model stops on a write-port conflict).
+     - serious
+     - The class check counts every key that is in the generator at the
+       start of the cycle, including one that places its last probe.
+     - RTL assertions on the write ports and on two keys of one class in a
+       generator. Every bench run.
+   * - U4
+     - The spill rule adds a class compare and an age compare of two lane
+       winners in series on the pick, the longest path family of the
+       scheduler.
+     - moderate
+     - Timed in the unit estimate and at placement (see the scheduler
+       document, Timing).
+     - Unit synthesis, run R7.
+   * - U5
+     - The room check for a load depends on this cycle's placement of two
+       keys, and the slot choice grows from four to eight class candidates,
+       on the admission paths.
+     - moderate
+     - The older key's count of probes left is a register, so the younger
+       key's lanes come from one rank over the free lanes.
+     - Unit synthesis, run R7.
+   * - U6
+     - The generators rank and select over eight lanes and two keys on the
+       path into the pool entries.
+     - moderate
+     - As U5, the next probes of both keys are built from registers.
+     - Unit synthesis, run R7.
+   * - U7
+     - The change was estimated at 12,000 cells, leaving out the best-hit
+       compares, the read registers of the new classes and the wider
+       address ranking. A recount gives about 15,700.
+     - moderate
+     - The synthesized count is given and listed against the ceiling.
+     - ``make synth-units``, run R7's synthesis.
+   * - U8
+     - Six flows of 4 + 4 + 4 keys in turn put 13 of their 72 probes on one
+       bank in a draw, which caps the rate at 0.4615 whatever the scheduler
+       does.
+     - minor
+     - None, because each bank takes one probe a cycle. The rate is stated
+       for probes that spread over the banks, as for bursts.
+     - ``--cases``, the flows in turn.
+   * - U9
+     - The aim named every 12-probe key, but the change lists only
+       4 + 2 + 6 as short.
+     - minor
+     - The scheduler document gives every split with its rate, and the
+       misses are listed.
+     - ``--splits``.

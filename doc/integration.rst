@@ -361,19 +361,22 @@ wire inside the block (``res_data[0]`` reaches 208 ps of slew at SS with
 Known limits
 ------------
 
-- The block takes one key every two cycles (562 Mpps) when each key's
-  probes fit the four lanes of each scheduler stage, that is at most four
-  address pairs and at most four final probes a key (2x2 labels in each pair
-  of fields, for example), and when the probes of successive keys spread over
-  the banks. The testbench holds this over random table draws of distinct
-  12-probe keys and of web traffic (run ``workload``). Keys that put more
-  than four probes into one stage run slower even at 12 probes. In the cycle
-  model 3x2 address labels give 0.463 keys a cycle and 3x3 address labels
-  0.333, and the 36/3-probe mix runs at 462.9 Mpps on the bench.
+- The block takes one key every two cycles (562 Mpps) for 12-probe keys of
+  4 + 4 + 4, 6 + 2 + 4 and 9 + 1 + 2 probes (address pairs, port pairs and
+  final probes), for web traffic and for 32 flows in turn, when the probes of
+  successive keys spread over the banks. The testbench's ``workload`` run
+  holds 562.5 Mpps for each of these over random table draws. Keys of
+  4 + 2 + 6 probes run at 556.7 Mpps there (listed miss). In the cycle model
+  12 + 0 + 0 keys give 0.462 keys a cycle, 2 + 4 + 6 keys 0.492, keys of more
+  than eight final probes and streams that repeat address or port parts of
+  the four recent keys 0.31 to 0.41. The 36/3-probe mix runs at 509.8 Mpps
+  in the testbench's worst order (full keys placed at random). These are
+  figures of the RTL of commit ``c36c764`` and are not signed off.
 - A few flows that repeat in turn, just beyond the four keys that the
   scheduler compares, issue the same probes again and can load one bank more
-  than the others. In the worst of 12 draws six flows in turn run at 0.457
-  keys a cycle in the cycle model.
+  than the others. In the worst of 12 draws five or six flows in turn run at
+  0.456 to 0.460 keys a cycle in the cycle model, and one bank that takes 13
+  of six flows' 72 probes caps the rate at 0.462 whatever the scheduler does.
 - To keep the full rate, hold ``res_ready`` low for at most 6 cycles at a
   time, with at least 18 high cycles between. Longer gaps fill the 24
   contexts, and 16 low cycles in every 64 give 0.491 keys a cycle in the

@@ -83,27 +83,28 @@ counts by unit at the present sizes are in :doc:`scheduler`.
 The scheduler's sizes were set by its cycle model (``python3
 model/sched_cycle.py --keys 4000 --sweep``) before the RTL, and are given with
 its rates in :doc:`scheduler`: 24 contexts, 16 key slots, a label queue of 12,
-a pool of 36 candidates in 12 lanes of three, and four context write ports a
-stage. Measured at the key port, the model gives 0.500 keys a cycle
-(562 Mpps) for distinct random 12-probe keys with 2x2 labels in each pair of
-fields (4 + 4 + 4 probes), web traffic and repeated keys,
-and 0.406 (456 Mpps) for the 36/3 mix. The 12-probe keys and the web traffic
-keep 0.500 in each of 12 random table draws, while 12 key slots, a pool of 24
-or a label queue of 8 leaves at least one draw short. These sizes add 14,014
-cells by unit, against 17,600 estimated. The 36/3 mix stays short of the
-562 Mpps that the requirements ask for while keys average 12 probes, and the
-testbench measures it at 462.9 Mpps. So does every key that puts more than
-four probes into one stage, even at 12 probes (0.333 keys a cycle for 3x3
-address labels in the model). The mix
-loses its time in the four probe lanes of each stage, which a key with full
-label sets keeps busy for about five cycles at stage 1 and four at stage 2.
-Three design attempts have missed it, and none beyond the present design was
-built. Out-of-order stage-2 loads gain only 0.001 keys a cycle in the model.
-Wider stages, with eight lanes a stage and ten ports, raise the mix to 0.467
-keys a cycle (526 Mpps) for about 39,000 more cells. Only a crossbar from a
-pool of 60 entries to ten ports, with 24 key slots and 32 contexts, comes
-within 0.001 keys a cycle of the target, for about 82,500 more cells and a
-pick over two cycles.
+a pool of 36 candidates in 12 lanes of three, two keys in each probe
+generator, and eight context write ports a stage. Address pairs may also take
+the port-pair lanes that a key leaves free. Measured at the key port, the
+model gives 0.500 keys a cycle (562 Mpps) for distinct random 12-probe keys
+of 4 + 4 + 4, 6 + 2 + 4 and 9 + 1 + 2 probes, web traffic, 32 flows in turn
+and repeated keys, in each of 12 random table draws, and the testbench's
+``workload`` run measures 562.5 Mpps for each of these. Keys of 4 + 2 + 6
+probes stay short at 0.493 keys a cycle in the model and 556.7 Mpps on the
+testbench, because their six final probes pass the four final lanes one a
+lane a cycle. In the model further 12-probe splits stay short as well
+(12 + 0 + 0, 2 + 4 + 6, 9 + 2 + 1, keys of more than eight final probes, and
+streams that share address or port parts with the recent keys). The 36/3
+mix stays short of the 562 Mpps that the requirements ask for while keys
+average 12 probes, at 0.450 keys a cycle in the model and 509.8 Mpps in the
+testbench's worst order. Three design attempts have missed the mix.
+Out-of-order stage-2 loads gain 0.004 keys a cycle in the model. Wider
+stages, with eight lanes a stage and ten ports, raise the mix to 0.467 keys
+a cycle on the earlier one-key generators for about 39,000 more cells. Only
+a crossbar from a pool of 60 entries to ten ports, with 24 key slots and 32
+contexts, comes within 0.001 keys a cycle of the target, for about 82,500
+more cells and a pick over two cycles. :doc:`scheduler` gives the attempts
+at the 12-probe splits.
 
 Memories
 --------
@@ -611,9 +612,9 @@ keys whose probes all go to that bank, with the fixed latency that
 
    * - Figure
      - Goal
-   * - ``sustained_mpps`` (workload run, the lowest over its 12-probe keys
-       with sequential labels and its random-label draws of distinct keys
-       and of web traffic)
+   * - ``sustained_mpps`` (workload run, the lowest draw over its
+       random-label 12-probe workloads: distinct keys, web traffic, flows in
+       turn and the shapes 6 + 2 + 4, 4 + 2 + 6 and 9 + 1 + 2)
      - at least 562
    * - ``round_trip_max_cycles``
      - at most 6

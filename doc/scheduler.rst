@@ -41,11 +41,11 @@ A key passes these structures in order.
        hit, from admission to the last final return
    * - Stage-1 generator
      - ``pcl_sched_gen1``
-     - 1 key
-     - Labels of the key being crossed, 4 address lanes, 4 port-pair lanes
+     - 2 keys
+     - Labels of the keys being crossed, 4 address lanes, 4 port-pair lanes
    * - Stage-2 generator
      - ``pcl_sched_gen2``
-     - 1 key
+     - 2 keys
      - Kept pair labels, port-pair labels and protocol label, 4 final lanes
    * - Candidate pool
      - ``pcl_sched_pool``
@@ -72,12 +72,14 @@ that two keys whose sets compare equal also classify alike. The queue is a
 head register with an eleven-entry shift queue behind it. When the queue is
 empty, ``lab_*`` goes straight into the head register, so the capture still
 takes one cycle. A key in the head register is admitted when the stage-1
-generator will be empty after this cycle and a key slot is free. It then
-takes the lowest free slot whose write-port class holds no stage-1 probe in
-the pool (see `Write ports`_). The lowest vacant slot of each class is found
-from the slot registers alone, and each pool entry keeps its class one-hot,
-so the class check that starts at the pool only chooses among four
-candidates. The generator is loaded at the same edge. The slot is cleared and given the key's probe count one edge later, from a
+generator will hold at most one key after this cycle and a key slot is
+free. It then takes the lowest free slot whose write-port class holds no
+stage-1 probe in the pool and no key in the generator (see `Write ports`_).
+The lowest vacant slot of each class is found from the slot registers
+alone, and each pool entry keeps its class one-hot, so the class check that
+starts at the pool only chooses among eight candidates. The generator is
+loaded at the same edge. The slot is cleared and given the key's probe
+count one edge later, from a
 registered copy of the admission, so that the wide slot enables start at a
 flip-flop. Nothing reads a slot in the cycle after its admission, and that
 slot counts as taken in the slot choice.
@@ -85,15 +87,24 @@ slot counts as taken in the slot choice.
 Probe generation
 ~~~~~~~~~~~~~~~~
 
-The stage-1 generator places up to four address-pair probes a cycle in those
-address lanes that have a free level, in lane order, and each port-pair probe
-in the lane of its combination number. Every lane hashes its own probe (H3,
-row ``h[23:16]``, bank ``(h[15:0] * 12) >> 16``). A key with 2x2 address and
-2x2 port labels is therefore placed in one cycle. Because H3 is linear, the
-stage-1 generator hashes each address label on its own when the key is
-loaded, and a pair's hash is the XOR of its two label hashes. The next four
-address-pair probes are built from the generator's registers alone, and
-each free lane only selects one of them by its rank among the free lanes.
+Each generator holds two keys, an older and a younger one. The older key
+places its probes first, and the younger key takes the lanes that the older
+leaves free in the same cycle. When the older key places its last probe, the
+younger one moves up, and a new key can enter in that cycle.
+
+In the stage-1 generator each port-pair probe waits for the lane of its
+combination number, the older key's first. Address-pair probes then go in
+lane order into the address lanes that have a free level, and after them
+into the port-pair lanes that have a free level and that no port-pair probe
+of either key waits for. A key with 2x2 address and 2x2 port labels is
+therefore placed in one cycle, and a key with 3x3 address labels and one
+port pair in two. Every probe is hashed with H3 (row ``h[23:16]``, bank
+``(h[15:0] * 12) >> 16``). Because H3 is linear, the generator hashes each
+address label on its own when a key is loaded, and a pair's hash is the XOR
+of its two label hashes. The next eight address-pair probes of the two keys
+are built from the generator's registers alone, since the older key's count
+of probes left is a register, and each free lane only selects one of them
+by its rank among the free lanes.
 
 Stage-2 loads follow admission order. The oldest waiting slot is loaded once
 all of its stage-1 returns have been combined. Its index is kept in a
@@ -103,8 +114,9 @@ part and its port part, which are queued with it at admission. Every slot
 also has a flag, registered from its next state, that is set while it waits
 with no stage-1 probe open. The generator then
 reads the kept pairs of the address owner and the port-pair hits of the port
-owner, and places the final probes in its four lanes. Its next four final
-probes are built from its registers alone, and since H3 is linear the hash
+owner, and places the final probes in its four lanes, the older key's
+first. The next four final probes of the two keys are built from its
+registers alone, and since H3 is linear the hash
 of a final key is the XOR of the hashes of its address pair, its port pair
 and its protocol (with the kind's bits): each part is hashed from its
 register alongside the select, and the select picks the hashes. This
@@ -118,7 +130,10 @@ Each cycle the pool picks in three steps.
 
 1. Every bank keeps its oldest candidate.
 2. Every lane keeps the oldest of its three bank winners, so each lane issues
-   at most one probe a cycle.
+   at most one probe a cycle. When the winners of address lane r and
+   port-pair lane r are both address pairs of one class, only the older
+   keeps its place, so that each class's merge takes at most one new hit
+   from these two lanes in a cycle.
 3. Lane r of every group reaches ports r and r + 4 only. Each winner asks
    first for its own port and takes the other one if no winner asked for that
    one first. The oldest request wins each port.
@@ -195,16 +210,22 @@ the merge gives its entry.
 Write ports
 ~~~~~~~~~~~
 
-Each stage has four write ports, one for each slot class (slot index modulo
-4), and each class holds four of the 16 slots. A key may enter a generator only when no probe of its class is left in
-that stage's pool, and when the key in the generator belongs to another
-class or has no probe left to place. All probes of one class in the pool
-therefore belong to one key, and the returns of one cycle meet at most one
-key slot on each write port. No return can be lost for want of a write port.
-This limit was chosen over letting every slot accept every port. A top-four
-merge for each of 16 slots would cost about 24,000 cells, while four merges
-cost about 6,000. With only two write ports a stage, the rate with 12-probe
-keys falls to 0.380 (see `Sizing`_).
+Each stage has eight write ports, one for each slot class (slot index
+modulo 8), and each class holds two of the 16 slots. A key may enter a
+generator only when no probe of its class is left in that stage's pool and
+no key of its class is in the generator, counting a key that places its
+last probe in that cycle. All probes of one class in the pool therefore
+belong to one key, and the returns of one cycle meet at most one key slot
+on each write port. No return can be lost for want of a write port. An
+address pair that was placed in a port-pair lane returns into its class's
+merge in place of address lane r, and the pick never issues both in one
+cycle (see `Pick and port assignment`_).
+
+This limit was chosen over letting every slot accept every port, which would
+need a top-four merge for each of the 16 slots. With four write ports a
+stage, keys with 3x3 address labels stay at 0.394 keys a cycle even with two
+keys in each generator, because a key waits for a class whose last key still
+has probes in the pool (see `Attempts at the 12-probe shapes`_).
 
 Completion and retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,14 +369,14 @@ occupancy.
      - 20
      - 15
    * - 36-probe and 3-probe mix, mean 12
-     - 0.406
-     - 456
+     - 0.450
+     - 506
      - 12.07
      - 24
      - 16
    * - The same mix, three full keys in every eleven
-     - 0.422
-     - 475
+     - 0.490
+     - 551
      - 12.00
      - 24
      - 16
@@ -369,13 +390,13 @@ occupancy.
      - 0.500
      - 562
      - 5.68
-     - 23
+     - 21
      - 12
 
 In the random mix the full keys arrive in runs and alone by chance. The
 second mix places them as the bench's ``mix`` run does, three in every eleven
 keys. Under load a 12-probe key spends about 38 cycles from its transfer to
-its result, and a key of the 36/3 mix about 58.
+its result, and a key of the 36/3 mix about 51.
 
 Random table draws
 ~~~~~~~~~~~~~~~~~~
@@ -409,64 +430,64 @@ The rates are in keys a cycle, and a draw counts as below when it is under
    * - 12
      - 24
      - 8
-     - 0.4772
-     - 0.4803
+     - 0.4877
+     - 0.4903
      - 12
-     - 0.4862
-     - 0.4988
+     - 0.4924
+     - 0.4993
      - 1
    * - 16
      - 24
      - 8
-     - 0.4869
-     - 0.4899
-     - 12
-     - 0.5000
-     - 0.5000
-     - 0
-   * - 12
-     - 36
-     - 8
-     - 0.4900
-     - 0.4929
-     - 12
-     - 0.4881
-     - 0.4989
-     - 2
-   * - 12
-     - 24
-     - 12
-     - 0.4773
-     - 0.4803
-     - 12
-     - 0.4863
-     - 0.4989
-     - 1
-   * - 16
-     - 36
-     - 8
-     - 0.4995
+     - 0.4997
      - 0.4999
+     - 0
+     - 0.5000
+     - 0.5000
+     - 0
+   * - 12
+     - 36
+     - 8
+     - 0.4938
+     - 0.4959
+     - 12
+     - 0.4892
+     - 0.4991
      - 1
+   * - 12
+     - 24
+     - 12
+     - 0.4873
+     - 0.4906
+     - 12
+     - 0.4897
+     - 0.4991
+     - 1
+   * - 16
+     - 36
+     - 8
+     - 0.5000
+     - 0.5000
+     - 0
      - 0.5000
      - 0.5000
      - 0
    * - 16
      - 24
      - 12
-     - 0.4875
-     - 0.4898
-     - 12
+     - 0.5000
+     - 0.5000
+     - 0
      - 0.5000
      - 0.5000
      - 0
    * - 12
      - 36
      - 12
-     - 0.4913
-     - 0.4938
+     - 0.4949
+     - 0.4977
      - 12
-     - 0.4887
+     - 0.4895
      - 0.4991
      - 1
    * - 16
@@ -479,21 +500,20 @@ The rates are in keys a cycle, and a draw counts as below when it is under
      - 0.5000
      - 0
 
-Only the design point keeps every draw at the rate. When the labels put two
-probes of a key on one bank, the key holds its slot for longer than the 24
-cycles that 12 slots cover at one key every two cycles. Sixteen slots alone
-bring the web draws to 0.500 but leave every uniform draw below 0.493, and a
-pool of 36 alone raises the uniform draws to at most 0.497. The two together
-leave one uniform draw in 12 at 0.4995, which the label queue of 12 closes.
-The label queue covers the cycles in which admission waits for a free slot
-whose class has no stage-1 probe left in the pool. Keys in the engines count
-against the label queue, so at one key every two cycles a queue of 8 leaves
-room for about four waiting keys and a queue of 12 for about eight. A wait
-that fills the queue stops the key queue, and the lost start is never made
-up. The peak contexts of these draws are 21 to 24. With 36 draws a workload
-(``--draws 36``) the design point again keeps every draw at 0.5000, and 16
-slots with a pool of 36 and a queue of 8 again leave one uniform draw at
-0.4995.
+With two keys in each generator, 16 key slots keep every draw at the rate
+with a pool of 36 or a label queue of 12, and 16 slots with a pool of 24 and
+a queue of 8 leave their lowest uniform draw at 0.4997. Twelve slots leave
+every uniform draw below 0.4996 whatever the pool and queue. When the labels
+put two probes of a key on one bank, the key holds its slot for longer than
+the 24 cycles that 12 slots cover at one key every two cycles. The pool of
+36 and the label queue of 12 stay for the longer keys (see `Attempts at the
+12-probe shapes`_). The label queue covers the cycles in which admission
+waits for a free slot whose class has no stage-1 probe left in the pool.
+Keys in the engines count against the label queue, so at one key every two
+cycles a queue of 8 leaves room for about four waiting keys and a queue of
+12 for about eight. A wait that fills the queue stops the key queue, and
+the lost start is never made up. The peak contexts of these draws are 21 to
+24.
 
 Sensitivity
 ~~~~~~~~~~~
@@ -511,61 +531,61 @@ keys.
    * - Design point
      - 0.500
      - 0.500
-     - 0.396
+     - 0.443
    * - 16 contexts
-     - 0.446
+     - 0.448
      - 0.473
-     - 0.357
+     - 0.369
    * - 32 contexts
      - 0.500
      - 0.500
-     - 0.397
+     - 0.451
    * - 8 key slots
-     - 0.366
-     - 0.346
-     - 0.298
+     - 0.365
+     - 0.347
+     - 0.304
    * - 12 key slots
-     - 0.492
+     - 0.499
      - 0.500
-     - 0.373
+     - 0.394
    * - Label queue of 6
-     - 0.496
      - 0.500
-     - 0.390
+     - 0.500
+     - 0.440
    * - Label queue of 8
      - 0.500
      - 0.500
-     - 0.396
+     - 0.443
    * - Pool of 12 (one level a lane)
-     - 0.368
-     - 0.431
-     - 0.256
+     - 0.386
+     - 0.500
+     - 0.332
    * - Pool of 24 (two levels a lane)
-     - 0.492
      - 0.500
-     - 0.373
+     - 0.500
+     - 0.436
    * - First-choice port only
-     - 0.424
+     - 0.438
      - 0.500
-     - 0.324
+     - 0.368
    * - Any port (full crossbar)
      - 0.500
      - 0.500
-     - 0.450
+     - 0.481
    * - Two write ports a stage
      - 0.380
      - 0.477
-     - 0.317
+     - 0.325
    * - Shortcuts off
      - 0.500
-     - 0.499
-     - 0.396
+     - 0.500
+     - 0.443
 
-The model keeps 24 contexts. Sixteen lose 11% with 12-probe keys, and 32
-gain nothing. The contexts fill in the 36/3 mix, but there the key slots and
-the lanes set the rate. The planned pool of 16 candidates does not reach the
-rate in this lane structure. Note that a label queue of 8 shows no loss in
-this single run, and only the draws above show it.
+The model keeps 24 contexts. Sixteen lose 10% with 12-probe keys, and 32
+gain nothing there. The contexts fill in the 36/3 mix, but there the key
+slots and the lanes set the rate. The planned pool of 16 candidates does not
+reach the rate in this lane structure. Note that a label queue of 8 shows no
+loss in this single run, and only the draws above show it.
 
 Cost
 ~~~~
@@ -608,7 +628,9 @@ rules are the following.
    * - Total
      - 17,600
 
-The four merges and the best-hit compares stay, since the four classes do.
+These sizes kept the four merges and best-hit compares of four classes,
+which the eight write ports of the two-key generators later doubled (see
+`Size`_).
 Most of the pool's share is the bank pick, which compares 35 entries instead
 of 23 and grows with the square of the entries (5,700 cells). The age matrix
 grows from 148 to 342 bits. The block synthesized to 105,321 cells in run P9,
@@ -618,16 +640,24 @@ so with these sizes it comes to about 123,000 cells, against the ceiling of
 Scheduling variants
 ~~~~~~~~~~~~~~~~~~~
 
-The model also carries three changes to the way keys move through the
-scheduler, as options of its configuration. None of them is in the RTL. To
-print every workload for each of them, run ``python3 model/sched_cycle.py
---keys 4000 --variants``.
+The model carries each part of the two-key generators, and two changes that
+are not in the RTL, as options of its configuration. To print every
+workload for each of them, run ``python3 model/sched_cycle.py --keys 4000
+--variants``.
 
 .. list-table::
    :header-rows: 1
 
    * - Option
      - Change
+   * - ``stage1_keys = 2``, ``stage2_keys = 2``
+     - A generator holds a second key of another class, which places its
+       probes in the lanes that the first key leaves free in that cycle (in
+       the RTL).
+   * - ``classes = 8``
+     - Eight write ports a stage, slot index modulo 8 (in the RTL).
+   * - ``address_spill = True``
+     - Address pairs go on into the free port-pair lanes (in the RTL).
    * - ``stage2_order = "ready"``
      - Stage 2 is loaded for the oldest waiting slot whose own stage-1
        returns and those of its owners are in and whose class is free, not
@@ -635,15 +665,13 @@ print every workload for each of them, run ``python3 model/sched_cycle.py
    * - ``slot_choice = "rotate"``
      - Admission prefers the free slot of the class after that of the last
        admitted key, not the lowest free slot.
-   * - ``stage1_keys = 2``, ``stage2_keys = 2``
-     - A generator holds a second key of another class, which places its
-       probes in the lanes that the first key leaves free in that cycle.
 
 The model makes the out-of-order choice in the cycle of the load, with the
 pool's classes of that cycle. A choice registered a cycle ahead, as the RTL
 would need, can do no better. Results still leave in key order in every
 variant, because contexts retire in allocation order. The rates below are in
-keys a cycle, and the peaks are those of the 36/3 mix.
+keys a cycle, and the peaks are those of the 36/3 mix. Each row but the
+last changes one option of the design point.
 
 .. list-table::
    :header-rows: 1
@@ -660,8 +688,8 @@ keys a cycle, and the peaks are those of the 36/3 mix.
    * - Design point
      - 0.500
      - 0.500
-     - 0.406
-     - 0.422
+     - 0.450
+     - 0.489
      - 0.500
      - 0.500
      - 24
@@ -669,13 +697,49 @@ keys a cycle, and the peaks are those of the 36/3 mix.
    * - Out-of-order stage-2 loads
      - 0.500
      - 0.500
-     - 0.406
-     - 0.423
+     - 0.454
+     - 0.493
      - 0.500
      - 0.500
      - 24
      - 16
    * - Rotating slot classes
+     - 0.500
+     - 0.500
+     - 0.450
+     - 0.490
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - One key a generator
+     - 0.500
+     - 0.500
+     - 0.434
+     - 0.461
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - Four write ports a stage
+     - 0.500
+     - 0.500
+     - 0.432
+     - 0.457
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - No address pairs in port-pair lanes
+     - 0.500
+     - 0.500
+     - 0.432
+     - 0.479
+     - 0.500
+     - 0.500
+     - 24
+     - 16
+   * - The scheduler before (all three)
      - 0.500
      - 0.500
      - 0.406
@@ -684,47 +748,16 @@ keys a cycle, and the peaks are those of the 36/3 mix.
      - 0.500
      - 24
      - 16
-   * - Two keys in the stage-1 generator
-     - 0.500
-     - 0.500
-     - 0.418
-     - 0.440
-     - 0.500
-     - 0.500
-     - 24
-     - 16
-   * - Two keys in each generator
-     - 0.500
-     - 0.500
-     - 0.420
-     - 0.449
-     - 0.500
-     - 0.500
-     - 24
-     - 16
-   * - All three
-     - 0.500
-     - 0.500
-     - 0.421
-     - 0.449
-     - 0.500
-     - 0.500
-     - 24
-     - 16
 
-All rows have the sizes of the design point. Out-of-order loads gain 0.001 on
-the mix. To see where the mix loses, run the model with ``--phases``, which
-prints the mean time between the steps of a key slot. A 3-probe key waits 4.2
-cycles from its last stage-1 return to its stage-2 load in admission order,
-and still 3.2 out of order. It then waits for the stage-2 generator itself,
-which a full key holds for 4.1 cycles while its 16 final probes pass the four
-final lanes. The larger loss is at stage 1. A full key takes 5.1 cycles to
-place its stage-1 probes, against the 4 that its 16 address pairs need in four
-lanes, because each lane issues at most one probe a cycle and final probes are
-older on every bank. No key is admitted while it does so. A second key in the
-stage-1 generator lets the short keys in, but their probes meet the full key's
-in the same lanes, so the full key then takes 6.3 cycles and the mix gains
-only 0.012.
+All rows have the sizes of the design point. Out-of-order loads gain 0.004
+on the mix. To see where the mix loses, run the model with ``--phases``,
+which prints the mean time between the steps of a key slot. In the
+scheduler before, a full key took 5.1 cycles to place its stage-1 probes,
+against the 4 that its 16 address pairs need in four lanes, because each
+lane issues at most one probe a cycle and final probes are older on every
+bank, and no key was admitted while it did so. The two-key generators let
+the next key in behind it, and the port-pair lanes take address pairs that
+the full key's port pairs leave room for.
 
 Wider stages
 ~~~~~~~~~~~~
@@ -732,9 +765,11 @@ Wider stages
 The third attempt at the mix widens the stages. The model takes the lane
 counts, the ports and the lane-to-port wiring as options, and ``python3
 model/sched_cycle.py --keys 4000 --stages`` prints every workload for the
-points below. The defaults are those of the design point, and the port-pair
-lanes stay at four, one for each combination. None of these points is in the
-RTL.
+points below. The points keep the generators of the scheduler before the
+two-key generators (one key each, four write ports, no address pairs in
+port-pair lanes), on which they were run, and otherwise the sizes of the
+design point. The port-pair lanes stay at four, one for each combination.
+None of these points is in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1058,46 +1093,208 @@ which the bench runs, reaches 0.500 with 6 lanes, 8 ports and a crossbar, for
 about 35,500 cells. None of these points is built, and the RTL keeps four
 lanes a stage.
 
+Attempts at the 12-probe shapes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requirement 2 covers every key of 12 probes, however its probes divide
+between address pairs, port pairs and final probes. With one key in each
+generator a key entered stage 1 only when the key before it was placing its
+last probe, and the stage-1 generator placed at most four address pairs a
+cycle. A key of five to eight address pairs (or final probes) thus held its
+generator for two cycles and left no cycle to make up a bank wait, and nine
+address pairs held it for three. Flows in turn lost the rate at admission,
+whose free slots were all of classes that still had stage-1 probes in the
+pool.
+
+Three changes were made, each on the one before, and the RTL has all three:
+two keys in each generator, eight write ports a stage, and address pairs in
+the spare port-pair lanes. ``python3 model/sched_cycle.py --attempts
+--draws 12`` prints the table below, the lowest draw of each case.
+
+.. list-table:: Lowest of 12 draws (keys a cycle)
+   :header-rows: 1
+
+   * - Point
+     - 4+4+4
+     - Web
+     - 6+2+4
+     - 4+2+6
+     - 9+1+2
+     - 32 flows
+     - 36/3 mix
+   * - One key a generator, 4 write ports a stage (before)
+     - 0.5000
+     - 0.5000
+     - 0.4617
+     - 0.4548
+     - 0.3329
+     - 0.4855
+     - 0.3982
+   * - Two keys in each generator
+     - 0.5000
+     - 0.5000
+     - 0.4845
+     - 0.4730
+     - 0.3937
+     - 0.4843
+     - 0.4133
+   * - The same, 8 write ports a stage
+     - 0.5000
+     - 0.5000
+     - 0.4960
+     - 0.4913
+     - 0.3940
+     - 0.5000
+     - 0.4268
+   * - The same, address pairs in spare port-pair lanes (design point)
+     - 0.5000
+     - 0.5000
+     - 0.5000
+     - 0.4933
+     - 0.5000
+     - 0.5000
+     - 0.4413
+   * - The same, out-of-order stage-2 loads
+     - 0.5000
+     - 0.5000
+     - 0.5000
+     - 0.4967
+     - 0.5000
+     - 0.5000
+     - 0.4471
+   * - The same, any port (full crossbar)
+     - 0.5000
+     - 0.5000
+     - 0.5000
+     - 0.5000
+     - 0.5000
+     - 0.5000
+     - 0.4793
+   * - The same, pick over two cycles
+     - 0.5000
+     - 0.5000
+     - 0.5000
+     - 0.4997
+     - 0.5000
+     - 0.5000
+     - 0.4713
+
+The design point meets every case but 4 + 2 + 6 (2x2 address labels, 2x1
+port labels, 3 address-pair hits). Its six final probes pass the four final
+lanes, and each lane issues at most one probe a cycle, so a bank wait in a
+final lane costs the key its spare cycle. Out-of-order stage-2 loads bring
+it to 0.4967, and only a crossbar to every port meets it. A crossbar needs a
+pick over two cycles, which adds one cycle of idle latency at each stage,
+and merges of eight new hits, so it was not taken.
+
+``--splits`` runs every split of 12 probes that label counts of up to 4x4
+and 2x2 give, and four streams whose address or port part repeats from a
+key within the four recent keys, so that the shortcuts leave mostly final
+probes.
+
+.. list-table:: Every split of 12 probes, lowest of 6 draws (keys a cycle)
+   :header-rows: 1
+
+   * - Address + port + final probes
+     - Before
+     - Design point
+   * - 2+4+6
+     - 0.4499
+     - 0.4922
+   * - 4+2+6
+     - 0.4505
+     - 0.4921
+   * - 4+4+4
+     - 0.5000
+     - 0.5000
+   * - 6+2+4
+     - 0.4616
+     - 0.5000
+   * - 6+4+2
+     - 0.4720
+     - 0.5000
+   * - 8+1+3
+     - 0.4003
+     - 0.5000
+   * - 8+2+2
+     - 0.4002
+     - 0.4999
+   * - 8+4+0
+     - 0.4285
+     - 0.5000
+   * - 9+1+2
+     - 0.3331
+     - 0.5000
+   * - 9+2+1
+     - 0.3331
+     - 0.4985
+   * - 12+0+0
+     - 0.3022
+     - 0.4624
+   * - 0+0+12, shared parts
+     - 0.3000
+     - 0.3117
+   * - 3+0+9, shared parts
+     - 0.3331
+     - 0.3854
+   * - 4+0+8, shared parts
+     - 0.3946
+     - 0.3962
+   * - 0+4+8, shared parts
+     - 0.4056
+     - 0.4069
+
+Keys of more than eight final probes stay below the rate at the design
+point, because the four final lanes place at most eight in two cycles. A
+class merges at most four new address pairs a cycle, which holds 12 + 0 + 0
+at 0.462.
+
 Open items
 ~~~~~~~~~~
 
-The 12-probe target is met in the model for keys with 2x2 labels in each
-pair of fields (4 + 4 + 4 probes). Distinct keys of that shape and web
-traffic run at 0.5000 keys a cycle in every table draw (see `Random table
-draws`_), and the bench's ``workload`` run holds the same over its own
-draws. Keys that put more than four probes into the lanes of one stage miss
-the rate for the same reason as the 36/3 mix, even at 12 probes. ``python3
-model/sched_cycle.py --cases`` prints them: 3x2 address labels give 0.463
-keys a cycle, six final probes 0.459, 4x2 address labels 0.403 and 3x3
-address labels 0.333. The same option prints the rate of flows that repeat
-in turn beyond the four recent keys, and of ``res_ready`` held low in bursts.
+The 12-probe target is met in the model and on the bench for distinct keys
+of 4 + 4 + 4, 6 + 2 + 4 and 9 + 1 + 2 probes, for web traffic and for 32
+flows in turn (see `Attempts at the 12-probe shapes`_). The bench's
+``workload`` run measures these over random table draws and fails on a draw
+below 0.4996 keys a cycle unless ``signoff/pending`` lists the workload. It
+keeps 4 + 2 + 6 keys below the rate (listed as ``rate_shape_b``), as the
+model does. Keys with more than eight final probes, 12 + 0 + 0 and 2 + 4 + 6
+keys, and streams that share address or port parts with the recent keys,
+also stay below it in the model (see the splits above). ``python3
+model/sched_cycle.py --cases`` prints the rate of flows that repeat in turn
+beyond the four recent keys, and of ``res_ready`` held low in bursts.
 
-The 36/3 mix is not met. It reaches 0.406 keys a cycle (456 Mpps) in the
-model, and 0.422 (475 Mpps) with the full keys spaced as on the bench. On the
-bench the mix runs at 462.9 Mpps with the present sizes. Keys
-offered every cycle give about the same rate, so the key queue is not the
-limit. Out-of-order stage-2 loads were the second design attempt for this
-case and were not taken into the RTL, since they gain 0.001 (see `Scheduling
-variants`_). Every variant with four lanes a stage stays below 0.43, and all
-of them together reach 0.421. The time is lost in the four lanes of each
-stage, which a full key keeps busy for about five cycles at stage 1 and four
-at stage 2, not in the order of the stage-2 loads.
+The 36/3 mix is not met. It reaches 0.450 keys a cycle (506 Mpps) in the
+model, and 0.490 (551 Mpps) with the full keys spaced three in every eleven.
+The bench's ``mix`` run plays it over random-label tables in three orders of
+the full keys and takes the worst. Out-of-order stage-2 loads were the second
+design attempt for this case and were not taken into the RTL, since they gain
+0.004 (see `Scheduling variants`_). The time is lost in the four lanes of each
+stage, which a full key keeps busy for several cycles, not in the order of
+the stage-2 loads.
 
 Wider stages were the third attempt (see `Wider stages`_). With a reach of
 two ports a lane, the best point (8 lanes a stage, 10 ports) gives 0.467 keys
-a cycle for about 39,000 more cells, and its full keys then wait for their
-banks and ports rather than for their lanes. Only a crossbar to every port
-with 24 slots and 32 contexts comes within 0.001 of 0.5, at 10 ports and
-about 82,500 more cells. The mix therefore stays open after three attempts.
+a cycle on the earlier generators for about 39,000 more cells, and its full
+keys then wait for their banks and ports rather than for their lanes. Only a
+crossbar to every port with 24 slots and 32 contexts comes within 0.001 of
+0.5, at 10 ports and about 82,500 more cells. The mix therefore stays open
+after three attempts.
 
 Size
 ----
 
-The present sizes were synthesized with ``make synth-units`` (cells by unit
-on the mapped hierarchy) against the 12-slot RTL of commit ``f13c210``. They
-add 14,014 cells, against the 17,600 estimated in `Cost`_, and the flat
-synthesis of the flow gives 120,127 cells for the block (run R6)
-against 106,479 before (run R3).
+The sizes were synthesized with ``make synth-units`` (cells by unit on the
+mapped hierarchy). The 16 slots, pool of 36 and label queue of 12 added
+14,014 cells to the 12-slot RTL of commit ``f13c210``, against the 17,600
+estimated in `Cost`_, and the two-key generators with eight write ports and
+address pairs in the port-pair lanes add 37,320 more (RTL of commit
+``011f22f``), against about 15,700 in the design review's recount. The
+eight top-four merges, with compares made for both sources of each merge
+input, take most of the slots' growth, and the generators build the next
+probes of both keys side by side. The flat synthesis of the flow gives
+155,170 cells for the block (run P13), against 120,127 in run R6 and
+106,479 in run R3.
 
 .. list-table::
    :header-rows: 1
@@ -1105,24 +1302,39 @@ against 106,479 before (run R3).
    * - Unit
      - 12 slots, pool 24, queue 8
      - 16 slots, pool 36, queue 12
+     - Two-key generators, 8 write ports
    * - ``pcl_sched_slots``
      - 32,121
      - 37,485
+     - 56,068
    * - ``pcl_sched_pool``
      - 10,435
      - 15,129
+     - 16,812
    * - ``pcl_sched_labels``
      - 6,071
      - 9,272
+     - 9,272
+   * - ``pcl_sched_gen1``
+     - 
+     - 6,705
+     - 18,578
+   * - ``pcl_sched_gen2``
+     - 
+     - 5,819
+     - 11,167
    * - ``pcl_probe_sched``
      - 71,887
      - 85,789
+     - 123,124
    * - Block
      - 118,574
      - 132,588
+     - 169,908
    * - Flip-flops in the block
      - 16,949
      - 19,680
+     - 21,373
 
 The rest of this section gives the first synthesis of the 12-slot RTL, by
 which the block's size was first corrected.
@@ -1189,7 +1401,14 @@ The RTL carries these assertions. Each stops a simulation with an error.
    * - ``pcl_sched_pool``
      - No two valid ports address one bank. Only held probes leave the pool.
        A lane issues at most one level a cycle. The one-hot class kept with
-       each entry matches its slot.
+       each entry matches its slot. An address lane and the port-pair lane
+       beside it issue and return at most one address pair of a class a
+       cycle, and address pairs are held only in address and port-pair
+       lanes.
+   * - ``pcl_sched_gen1``, ``pcl_sched_gen2``
+     - A key is loaded only when the generator has room for it. The two keys
+       are never of one class, and there is no younger key without an older
+       one.
    * - ``pcl_sched_slots``
      - Every return matches a request on its port, finds its slot busy with
        probes of that stage open, and shares its write port with no other
@@ -1220,8 +1439,19 @@ each port selects one of nine entries instead of six. The unit estimate
 below (same method as the tables further down, run on commits ``f13c210``
 and ``11115b9``) shows the pick 18 ps longer. The admission path first grew
 by about 40 ps and was won back by finding the lowest vacant slot of each
-class from registers (see `Admission`_). The placed block meets setup at SS
-(run R6, +7.4 ps at placement).
+class from registers (see `Admission`_). The placed block met setup at SS
+at these sizes (run R6, +7.4 ps at placement).
+
+The two-key generators do not meet timing yet. In the same unit estimate
+the worst register-to-register arrival grows from 739 ps to 914.5 ps with
+the three changes, and to 878.2 ps after the generators choose the key after
+the bank multiply, the younger key's probe numbers come from a register of
+their own, the same-class rule of the pick reads registered class and age
+terms, and the slots decode each return's port and merge source a cycle
+ahead (commit ``c36c764``). The worst path is still the generator into the
+pool entries. Placed, the RTL of commit ``011f22f`` misses setup at SS by
+266.5 ps (run P13, TNS -378 ns, worst path the pool's pick into a port's
+tag register), against the -45 ps that the flow allows at placement.
 
 .. list-table::
    :header-rows: 1
