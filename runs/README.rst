@@ -400,3 +400,25 @@ beside this file give the cause and fix of each run that decided something.
      - not run
      - 
      - :doc:`r6_scheduler_sizes`
+   * - P13
+     - 011f22f (two keys a generator, 8 write ports, address pairs in
+       port-pair lanes); flow of 10cd1c8
+     - placement
+     - -266.5
+     - -378.1
+     - not run
+     - placer estimate only
+     - not run
+     - 22,273
+     - :doc:`p13_two_key_generators`
+   * - P14
+     - c36c764 (the same, shorter generator and pick paths); flow of
+       10cd1c8
+     - placement
+     - -233.3
+     - -436.9
+     - not run
+     - placer estimate only
+     - not run
+     - 22,197
+     - :doc:`p13_two_key_generators`

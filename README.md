@@ -8,60 +8,50 @@ The parser-to-editor header bus crosses it through two register stages. It
 is one flat ASAP7 block at 1.125 GHz with 24 SRAM macros, floorplanned
 around its hash-bank crossbar.
 
-**Not signed off.** The RTL
-changed at commits `e930b36` and `11115b9`: the `CONTEXTS` peak is loaded
-from the count's next value, so no read shows the peak below the count, and
-the scheduler has 16 key slots, a pool of 36 candidates and a label queue of
-12, so that distinct 12-probe keys and web traffic with random labels keep
-one key every two cycles (bench run `workload`, four random table draws of
-each at 562.5 Mpps). The design review of the change is in
-`doc/design_review.rst` (T1 to T6).
+**Not signed off.** The head's RTL (commit `c36c764`) gives each probe
+generator two keys, eight write ports a stage and lets address pairs take
+the spare port-pair lanes, so that distinct 12-probe keys of 4+4+4, 6+2+4
+and 9+1+2 probes, web traffic and 32 flows in turn keep one key every two
+cycles on random labels (bench `workload`, 562.5 Mpps in every draw). Keys
+of 4+2+6 probes stay at 556.7 Mpps, and the 36/3 mix at 509.8 Mpps in its
+worst order (listed misses). The change costs timing: placed at SS it misses
+setup by 233.3 ps (run P14, `runs/p13_two_key_generators.rst`) against the
+-45 ps that the flow allows, so the head has no layout past placement. The
+design review of the change is in `doc/design_review.rst` (U1 to U9).
 
-The new RTL has been laid out to the end in run R6
-(`runs/r6_scheduler_sizes.rst`, commit `11115b9`'s RTL; flow of commit
-`467dce2` from detailed routing on): 120,127 cells after synthesis, setup
-+7.4 ps at SS after placement, -28.0 ps at global routing with no overflow,
--32.4 ps after detailed routing (0 router violations), -4.8 ps after the
-threshold ECO, and +2.0 ps at SS with hold +14.4 ps at SS and +4.0 ps at FF
-on the final extraction (the flow's figures, `make views`) after the ECO
-stage's 55 setup and 77 hold buffers, whose routing ended with 0
-violations. Sign-off's own timing groups on that layout (run R6T) meet
-setup and hold at every corner in both modes: setup +2.0 ps at SS, hold
-+4.0 ps at FF. A full sign-off (`make signoff`) has not
-run on R6.
-
-Every routed and sign-off figure below marked R4S or R5 is of the earlier
-RTL (12 key slots, commit `c049a9e`'s RTL) and is not a figure of the head.
-The last sign-off, run R4S (`make signoff SIGNOFF_ARGS="--record -j 12"` on
-a clean clone of commit `0469742`, on run R4's routed database), ended:
+The last layout to the end, run R6 (`runs/r6_scheduler_sizes.rst`), is of
+the RTL of commit `11115b9` (one key a generator, four write ports):
++2.0 ps setup at SS and +4.0 ps hold at FF on its final extraction, and
+sign-off's timing groups (run R6T) met setup and hold at every corner; no
+full sign-off ran on it. The last full sign-off, run R4S on earlier RTL,
+ended:
 
     SIGNOFF FAIL pcl (not signed off): 23 passed; failed: lvs, electrical; open: routing, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-`runs/r6_final.png` is the final layout of run R6 (the head's RTL),
-`runs/r5_route.png` the routed layout of run R5 (earlier RTL), and
-`runs/r4s_signoff.rst` and `runs/r5_head_routed.rst` record those runs.
+`runs/p14_place.png` is the head's placement, `runs/r6_final.png` the final
+layout of R6 (earlier RTL).
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, 12-probe keys | at least 562 Mpps | 562.5 Mpps, the lowest over sequential labels (563.2) and 8 random-label draws of distinct and web keys | bench `workload`, RTL of `11115b9` |
-| Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 462.9 Mpps (missed) | bench `mix`, RTL of `11115b9` |
+| Sustained rate, 12-probe keys (random labels: distinct 4+4+4, web, 32 flows in turn, 6+2+4, 4+2+6, 9+1+2) | at least 562 Mpps | 556.7 Mpps, the lowest draw (4+2+6 keys; every other workload 562.5) (missed, listed) | bench `workload`, RTL of `c36c764` |
+| Rate, 36/3-probe mix averaging 12 | at least 562 Mpps | 509.8 Mpps, worst of three orders on random labels (full keys at random) (missed, listed) | bench `mix`, RTL of `c36c764` |
 | Probe round trip | at most 6 cycles, equal at every bank | 4 cycles at all 12 banks | bench `latency`, CI on `f1caff4` |
 | Header bus latency | exactly 2 cycles | 2 cycles | bench `latency`, CI on `f1caff4` |
-| Setup at SS, placed | WNS no worse than -45 ps | +7.4 ps, TNS 0 | R6, `11115b9` |
-| Setup at SS, global routing | no violation before detailed routing | -28.0 ps, TNS -1.40 ns (open) | R6, `11115b9` |
-| Setup at SS, routed | no violation | +2.0 ps, met at every corner in both modes (sign-off's timing groups only) | R6T, on R6's final layout, `467dce2` |
-| Setup and hold, routed, flow's figures | no violation | setup +2.0 ps at SS; hold +14.4 ps SS, +4.0 ps FF on the final extraction, after the threshold ECO and the ECO stage's setup and hold buffers (not signed off) | R6, flow of `467dce2` |
-| Hold at SS, TT and FF, both modes | no violation | +14.4 ps SS, +10.2 ps TT, +4.0 ps FF (sign-off's timing groups only; R4S on the earlier RTL: -9.1 ps at FF) | R6T, on R6's final layout, `467dce2` |
-| Slew | at most 320 ps | met (electrical passes) | R6T, on R6's final layout, `467dce2` |
+| Setup at SS, placed | WNS no worse than -45 ps | -233.3 ps, TNS -436.9 ns (missed; R6 on `11115b9`: +7.4 ps) | P14, `c36c764` |
+| Setup at SS, global routing | no violation before detailed routing | -28.0 ps, TNS -1.40 ns (open) | R6, `11115b9` (earlier RTL) |
+| Setup at SS, routed | no violation | +2.0 ps, met at every corner in both modes (sign-off's timing groups only) | R6T, on R6's final layout, `467dce2` (earlier RTL) |
+| Setup and hold, routed, flow's figures | no violation | setup +2.0 ps at SS; hold +14.4 ps SS, +4.0 ps FF on the final extraction, after the threshold ECO and the ECO stage's setup and hold buffers (not signed off) | R6, flow of `467dce2` (earlier RTL) |
+| Hold at SS, TT and FF, both modes | no violation | +14.4 ps SS, +10.2 ps TT, +4.0 ps FF (sign-off's timing groups only; R4S on the earlier RTL: -9.1 ps at FF) | R6T, on R6's final layout, `467dce2` (earlier RTL) |
+| Slew | at most 320 ps | met (electrical passes) | R6T, on R6's final layout, `467dce2` (earlier RTL) |
 | Static IR drop | within 3% per rail | VDD 1.43%, VSS 1.52% | R4S, sign-off on `0469742` (earlier RTL) |
 | Routing, DRC, LVS | clean | DRC and LVS pass; the router left 6 M4 spacing violations (missed) | R4S, sign-off on `0469742` (earlier RTL) |
-| Routing, flow's router | clean | 0 violations after detailed routing and after the ECO stage's routing (not signed off) | R6, flow of `467dce2` |
-| SLVT share | at most 32% of cells | 15.0% of 138,048 cells in the final layout (14.5% placed) | R6, flow of `467dce2` |
+| Routing, flow's router | clean | 0 violations after detailed routing and after the ECO stage's routing (not signed off) | R6, flow of `467dce2` (earlier RTL) |
+| SLVT share | at most 32% of cells | 15.0% of 138,048 cells in the final layout (14.5% placed) | R6, flow of `467dce2` (earlier RTL) |
 | Outline | aspect 1.29 to 1.31, 97,280 to 97,293 um2 | 272.97 x 356.40 um, aspect 1.306, 97,286.5 um2 | floorplan, RTL freeze `d2716a5` |
-| Utilization | 46% at RTL freeze, within 2 points (`make check-floorplan`) | 49.1% (18,108 um2 of placed cells; 15,202 at the freeze) (missed, listed) | R6, `11115b9` |
-| Cells | about 50,000 (estimate) | 120,127 after synthesis, 124,559 placed (missed) | R6, `11115b9` |
+| Utilization | 46% at RTL freeze, within 2 points (`make check-floorplan`) | 53.4% (22,197 um2 of placed cells; 15,202 at the freeze) (missed, listed) | P14, `c36c764` |
+| Cells | about 50,000 (estimate) | 153,872 after synthesis, 159,165 placed (missed) | P14, `c36c764` |
 | Scan | at most 16 chains | 16 chains, every one shifted through the final netlist | B8, `make scan-sim` |
 | Power | reported | 135.9 mW at TT | R4S, sign-off on `0469742` (earlier RTL) |
 
@@ -72,9 +62,12 @@ holds the figures of the last recorded sign-off run.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`,
 `doc/scheduler.rst`), the reference and cycle models (`model/`), the RTL
-(`rtl/`, changed after freeze in the stage-2 generator's hash for timing,
-and in the context peak and the scheduler's sizes at `e930b36` and
-`11115b9`), the self-checking testbench with twelve runs, reset runs among
+(`rtl/`, changed after the freeze at `d2716a5` by `a28ca1f`, which moved
+the scheduler's merge compares, slot reads and stage-2 head owners a cycle
+ahead for timing, `c049a9e`, the stage-2 generator's hash for timing,
+`e930b36`, the context peak, `11115b9`, the scheduler's sizes for the
+12-probe rate, and `b4066fc` to `c36c764`, the two-key generators for the
+12-probe rate), the self-checking testbench with twelve runs, reset runs among
 them (`tb/`, `tests/cases/`), constraints by mode (`constraints/`), the flow
 from synthesis to GDS with the hand-off views and their model check
 (`flow/`, `Makefile`), the head's layout to GDS with its views (R6), and
@@ -84,15 +77,16 @@ both modes, slew and capacitance (clock-pin slew fails on one pin). On the earli
 were written from run B8 of the earlier RTL and are not yet redone for the
 head; R6's views are in its build folder only, not yet handed off.
 
-Open on the head: sign-off of run R6's final layout (`make signoff` on its
-build folder) and with it every sign-off item below; setup at global routing
-missed its own target (-28.0 ps, the pool's pick into the pool's and the
-port issue registers) and was met only after the ECO stages. A mutant in
+Open on the head: a layout past placement and with it every sign-off item
+below, since the head's RTL misses setup at placement (P14, -233.3 ps).
+On the earlier RTL (R6) setup at global routing missed its own target
+(-28.0 ps) and was met only after the ECO stages. The mutants check has not
+run on the head's RTL. On the earlier RTL a mutant in
 the twelfth label-queue entry (`rtl/pcl_sched_labels.sv:39`) survives the
-bench, although the `backpressure` run now fills the queue; the mutants
-check passes with 28 of 30 and 18 of 20 caught.
+bench, although the `backpressure` run now fills the queue, and the mutants
+check passed with 28 of 30 and 18 of 20 caught.
 
-Sign-off's timing groups on R6's final layout (run R6T: `signoff run
+Sign-off's timing groups on R6's final layout of the earlier RTL (run R6T: `signoff run
 signoff/pcl.toml --only corners,parasitics,slack,clocks,electrical` on a
 clone of commit `467dce2` with R6's build folder) pass corners, parasitics
 and electrical, and slack in every item but one: setup +2.0 ps at SS, hold
@@ -111,8 +105,9 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Clock-pin slew (R6T): 132.7 ps at TT against 60 ps on one register's
   clock pin, `u_cfg.u_sync_req.meta_reg`, which hangs on a level-6 branch
-  net of the tree instead of a leaf; the cause in the tree's steps is not
-  traced yet.
+  net of the tree instead of a leaf, as the tree builder left it. The tree
+  stage now gives each register on a branch net a leaf buffer of its own
+  (`flow/cts.tcl`, commit `10cd1c8`); no layout has been built with it yet.
 - Routing (R4S): 6 metal spacing violations on M4, each between the wire
   from the first read-data pin of a field table SRAM and the SRAM stacked
   against it with no gap (field engines 0 and 1 at the north-west, 3 and 2
@@ -146,8 +141,12 @@ Open without a failing check, listed here only:
 
 Open in `signoff/pending` as well:
 
-- The 36/3-probe mix, 462.9 Mpps after three design attempts
-  (`doc/scheduler.rst`).
+- The 36/3-probe mix, 509.8 Mpps in its worst order after three design
+  attempts, and 4+2+6 keys, 556.7 Mpps after three attempts, with the
+  12-probe splits that the cycle model leaves short (`doc/scheduler.rst`,
+  Attempts at the 12-probe shapes).
+- Setup at placement on the head's RTL, -233.3 ps (P14): the two-key
+  generators and the pick need shorter paths before the head is laid out.
 - The cell count, about twice the planned estimate.
 - Utilization: 49.1% of the fixed outline on R6's placement against 46%
   within 2 points at RTL freeze; the larger scheduler brought the growth.
