@@ -27,8 +27,10 @@ recorded in ``runs/``.
      - serious
      - A key whose label tuple equals that of one of the last four admitted
        keys follows it and issues no probes.
-     - Run ``repeat`` prints the rate and the ``FOLLOWS`` count. The
-       ``workload`` run uses distinct tuples.
+     - Run ``repeat`` prints the rate and the ``FOLLOWS`` count, and its
+       last phase expects keys to follow across label-set entries that
+       differ only beyond their counts. The ``workload`` run uses distinct
+       tuples.
    * - R2
      - With pick and port assignment in separate stages, picked candidates
        stay in the pool for the next pick. With 16 contexts a 36/3 probe

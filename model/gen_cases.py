@@ -462,6 +462,36 @@ def gen_repeat(case):
         out = case.key_from_sets([host_source, host_destination, flow.first, flow.second], TCP)
         assert out.probes == 12 and out.stage1 == 8 and out.rule == 0x540 + k % 5
 
+    # One flow through six table entries that differ only beyond the counts
+    case.new_key_segment()
+    counts = (2, 1, 1, 2)
+    used = [case.labels(count) for count in counts]
+    variants = 6
+
+    # Fill the unused slots with distinct nonzero values, bit 11 of label 3 set in every other variant
+    unused = []
+    for count in counts:
+        slots = [case.rng.sample(range(1, 0x1000), variants) for _ in range(count, 3)]
+        last = case.rng.sample(range(1, 0x800), variants)
+        slots.append([value | (0x800 if v % 2 == 0 else 0) for v, value in enumerate(last)])
+        unused.append(slots)
+    sets = []
+    for v in range(variants):
+        sets.append([case.direct(engine, used[engine] + [slot[v] for slot in unused[engine]], count=counts[engine])
+                     for engine in range(4)])
+    address = make_part(case, m.KIND_ADDRESS, sets[0][0], sets[0][1], [(0, 0), (1, 0)])
+    port = make_part(case, m.KIND_PORT, sets[0][2], sets[0][3], [(0, 0), (0, 1)])
+    case.builder.entry(m.KIND_FINAL, m.pair_key(address.hits[0], port.hits[1], proto), 0x560, 80)
+    case.builder.entry(m.KIND_FINAL, m.pair_key(address.hits[1], port.hits[0], proto), 0x561, 85)
+
+    # Send the variants in turn, so that no recent key shares a table entry with the next one
+    first = None
+    for k in range(120):
+        out = case.key_from_sets(sets[k % variants], TCP)
+        assert out.probes == 8 and out.rule == 0x561 and not out.overflow
+        first = first or out.label_tuple
+        assert out.label_tuple == first
+
 
 def gen_tables(case):
     b = case.builder

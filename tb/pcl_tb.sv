@@ -1428,6 +1428,17 @@ module pcl_tb;
     if (follows != 0 || probes != expected)
       fail($sformatf("FOLLOWS %0d and PROBES %0d with the address part repeated, expected 0 and %0d", follows, probes,
                      expected));
+
+    // Send one flow through six label-set entries that differ only beyond their counts
+    phase("one flow through six table entries, unused labels differing");
+    run_counted(3, 20, count, follows, probes, mpps);
+    if (follows < count / 2 || follows > count - 1)
+      fail($sformatf("FOLLOWS %0d for %0d keys whose label sets differ only beyond their counts, expected %0d to %0d",
+                     follows, count, count / 2, count - 1));
+    expected = longint'(probes_of(u_keys.segment_first[3])) * (count - follows);
+    if (probes != expected)
+      fail($sformatf("PROBES %0d with FOLLOWS %0d for %0d keys whose label sets differ only beyond their counts, %s%0d",
+                     probes, follows, count, "expected ", expected));
   endtask
 
   // Table cases

@@ -106,7 +106,14 @@ label (`rtl/pcl_sched_labels.sv:39`, known before; the `backpressure` run
 fills the queue), a bank's return-load reset value (`rtl/pcl_bank.sv:233`)
 and a context issue condition (`rtl/pcl_sched_ctx.sv:131`). The stage-2
 bank multiply mutant that survived on `d24e364` was not drawn again on the
-new RTL and has no better test either.
+new RTL and has no better test either. The `repeat` run's last phase sends
+one flow through six label-set entries in turn that differ only in the
+labels beyond their counts, and fails unless the keys follow, so a capped
+set that keeps an unused label is seen at the ports (FOLLOWS 109 and
+PROBES 88 for 120 keys on the head's RTL). The twelve bench runs take 54
+to 59 s together, over the 40 s within which sign-off's gate and mutant
+checks run at their usual pace (listed weakness; the `workload` run alone
+takes 26 to 28 s).
 
 Sign-off's timing groups on R6's final layout of the earlier RTL (run R6T: `signoff run
 signoff/pcl.toml --only corners,parasitics,slack,clocks,electrical` on a
