@@ -25,12 +25,14 @@ report_tns
 # -150.1 ps to +0.0 ps in 87 s once the repair took every failing endpoint
 # (-repair_tns 100) with 100 passes. After the tree, with both corners and
 # the built clock, an iteration takes about 1.5 s (run B8's first trial
-# reached -103 ps from -233 ps in 400 iterations), so the iterations are
-# capped. On the two-key scheduler an iteration takes 12 to 15 s, and run
-# P33's repair gained nothing from iteration 100 to 170 (-77.3 ps), so the
-# cap is 300 iterations, about an hour.
+# reached -103 ps from -233 ps in 400 iterations). -max_iterations does not
+# stop this repair: run P34's went on to iteration 1,225 (about 70 minutes)
+# and stopped by its own progress test at -35.8 ps. The two phases that
+# follow the main loop, the last-gasp repair and the swap of the critical
+# cells to the fastest threshold, then resized 376 more cells and left
+# -75.1 ps without taking any move back, so both are skipped.
 set cts_setup_margin_ps 10
-repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -max_passes 100 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -max_passes 100 -max_iterations 300 -skip_last_gasp -skip_crit_vt_swap -verbose
 puts "cts: after setup repair"
 report_worst_slack -max
 report_tns

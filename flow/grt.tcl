@@ -42,9 +42,11 @@ set setup_floor_ps [expr {-0.05 * $clock_period_ps}]
 # This repair ran only within 5% of the period, taking larger misses for
 # logic depth; the repairs at placement and after the tree (run P9) showed
 # that they yield to sizing and buffering. Each move here updates the global
-# routes' parasitics, so the iteration cap is lower than after the tree.
+# routes' parasitics. -max_iterations does not stop the repair (run P34's
+# went past iteration 1,500). The last-gasp and critical-threshold phases
+# are skipped as after the tree, where they lost 39 ps in run P34.
 set grt_setup_margin_ps 5
-repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 100 -max_iterations 500 -verbose
+repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 100 -max_iterations 500 -skip_last_gasp -skip_crit_vt_swap -verbose
 puts [format "route: after setup repair, slow setup %.1f ps" [sta::worst_slack -max -scene slow]]
 
 # Repair slew and capacitance after the setup repair
