@@ -112,6 +112,49 @@ contexts, comes within 0.001 keys a cycle of the target, for about 82,500
 more cells and a pick over two cycles. :doc:`scheduler` gives the attempts
 at the 12-probe splits.
 
+Column pick of two and 30 contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pick's lane rule holds four 12-probe splits below the rate: every lane
+issues at most one probe a cycle, and a key whose final probes outnumber the
+four final lanes, or whose stage-1 probes need more than about 5.5 issues a
+cycle, leaves column ports idle while their column holds bank winners. The
+scheduler changes in two places.
+
+1. Column pick of two. Column r is address lane r, port-pair lane r and
+   final lane r, nine entries that reach ports r and r + 4 only. Every bank
+   keeps its oldest candidate as now. Every lane then keeps up to two of its
+   bank winners, the oldest first, in place of one, and the column's winners
+   take ports r and r + 4 in the two rounds of today: each asks first for
+   its own port, the oldest request wins a port, and a winner left out asks
+   for the other one. One lane may thus issue two probes in a cycle. Two
+   winners never address one bank, since each bank has one winner. A column
+   issues at most one address-pair probe of each class and at most one final
+   probe of each class in a cycle: a younger winner that would break this is
+   dropped, and its lane keeps no further winner in that cycle, so each
+   class's merge still takes at most four new hits a cycle and the best-hit
+   compare at most four final hits. Ports, tags, returns, the write ports
+   and the round trip are unchanged; a lane may return twice in one cycle,
+   on different ports.
+2. Thirty key contexts in place of 24. ``ctx_avail`` is 1 while fewer
+   than 30 contexts are in use. With ``res_ready`` low the block then takes
+   34 keys (30 in its contexts, two results, two keys in the key queue).
+   The peak field of ``CONTEXTS`` (5 bits) holds 30.
+
+In the cycle model (``--mends``, 24 table draws) the change brings keys of
+4 + 2 + 6, 2 + 4 + 6, 12 + 0 + 0 and 9 + 2 + 1 probes to 0.500 keys a cycle in
+every draw (lowest 0.4999), keeps the part-1 cases at 0.500 and raises the
+lowest mix order from 0.440 to 0.453 keys a cycle. Keys that share a part
+with the key before them (4 + 0 + 8, 0 + 4 + 8) and 0 + 0 + 12 keys stay
+short: they need final probes in free port-pair lanes, out-of-order stage-2
+loads and insertion age as well, and some 0 + 0 + 12 draws put more probes on
+one bank than any scheduler can issue at the rate. Idle latency, header
+latency and the round trip do not change. The estimate is about 3,000 cells
+(2,000 for the pick's rank and class terms among the nine entries of each
+column, 1,000 for the six contexts), and the pick's paths into the port issue
+registers and the pool's valid bits gain the rank and its class term, about
+two gate levels.
+
 Memories
 --------
 
