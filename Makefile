@@ -103,7 +103,7 @@ $(FLOW)/5_1_cts_tree.hash: $(FLOW)/4_1_scan.odb FORCE
 	@$(HASH) $@ flow/cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl $(COMMON) $(CONSTRAINTS) $<
 
 $(FLOW)/5_cts.hash: $(FLOW)/5_1_cts_tree.odb FORCE
-	@$(HASH) $@ flow/cts_repair.tcl $(COMMON) $(CONSTRAINTS) $<
+	@$(HASH) $@ flow/cts_repair.tcl flow/gate_skew.tcl $(COMMON) $(CONSTRAINTS) $<
 
 $(FLOW)/5_1_grt.hash: $(FLOW)/5_cts.odb FORCE
 	@$(HASH) $@ flow/grt.tcl $(COMMON) $(CONSTRAINTS) $<

@@ -37,6 +37,30 @@ puts "cts: after setup repair"
 report_worst_slack -max
 report_tns
 
+# Clock the gates whose enable still fails later, and repair again
+# A clock gate's clock pin comes ahead of its registers by the depth of the
+# tree below it. After run P34's repair the worst endpoints were the enables
+# of the recent-key table's gate and its copies (-69 to -83 ps, clock pin up
+# to 225 ps ahead of the launching pick register), the stage-1 generator's
+# gates (-35 and -54 ps) and the label queue's entry gates (to -50 ps), while
+# the paths that start at the registers below them kept 59 to 640 ps. Each
+# gate whose enable fails gets one clock buffer ahead of its clock pin for
+# every 25 ps of launch slack that its registers keep above 10 ps, at most
+# two. Before the repair the same rule moved only 32 gates of P34's tree and
+# left its worst slack where it was, since the launch paths failed too.
+set gate_buffer BUFx12_ASAP7_75t_L
+set gate_launch_ps 10.0
+set gate_stage_ps 25.0
+set gate_max_stages 2
+source flow/gate_skew.tcl
+if {$gate_moves ne ""} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -max_passes 100 -max_iterations 300 -skip_last_gasp -skip_crit_vt_swap -verbose
+  puts "cts: after the gate moves and a second setup repair"
+  report_worst_slack -max
+  report_tns
+}
+
 # Repair slew and capacitance with a margin
 # Placement parasitics read low against the routed wires: run B6 left 780
 # pins over the 320 ps slew limit at SS after routing, most of them on the
